@@ -1,0 +1,29 @@
+# Snoop-filter slice (the partition): the specification's limits
+kind = "block"
+kit = "asap7"
+
+# planned 22,000 cells; ceiling at twice that
+cells = 44000
+
+[limits]
+# 3% per rail in total, shared: 1.0% inside the slice, 2.0% at the top
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x64 = 2.2 }
+
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 1.25
+uncertainty_ns = [0.008, 0.040]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.040]
