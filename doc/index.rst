@@ -1,0 +1,17 @@
+============================
+Snoop-filter agent documents
+============================
+
+The snoop-filter agent tracks which GPUs of the switch hold each line homed at
+one memory port, and sends the snoops that keep their copies coherent.
+
+* The `specification <specification.html>`_ describes the design and derives
+  its sizes, pipeline, clocking and floorplan.
+* The `interface <interface.html>`_ specifies the ports, words, handshakes,
+  collisions, registers and resets.
+* The `integration notes <integration.html>`_ list the hand-off views and what
+  the chip provides at the boundary.
+* The `design review <design_review.html>`_ keeps the review findings and their
+  fixes.
+* The `verification plan <verification.html>`_ lists the testbench runs and
+  their checks.

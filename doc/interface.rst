@@ -1,0 +1,571 @@
+=============================
+Snoop-filter agent interface
+=============================
+
+This document specifies what the switch sees of one snoop-filter agent at its
+ports and registers. The fabric sends requests on two channels and receives one
+completion for each, on the channel of its request. The agent sends snoops to the
+eight GPUs on their peer ports and counts their responses. The register ring
+reaches the agent's registers from the switch's management logic. How the agent
+does this inside is described in the Snoop-filter agent specification.
+
+Every signal of a ``core_clk`` channel is sampled and driven on the rising edge
+of ``core_clk``, and every ring signal on the rising edge of ``ring_clk``. In
+the tables, C is a request channel (0 or 1) and P a peer (0 to 7). GPU *p* sends
+its requests through the fabric with requester *p*, and receives its snoops on
+peer port *p*.
+
+
+Ports
+=====
+
+.. table:: Top ports of ``sf_agent``
+
+   ====================  =====  ===  ==========  =====  =====================================================
+   Port                  Width  Dir  Clock       Edge   Meaning
+   ====================  =====  ===  ==========  =====  =====================================================
+   ``core_clk``          1      in               north  core clock, 800 MHz
+   ``ring_clk``          1      in               north  register ring clock, 100 MHz, asynchronous to core
+   ``core_rst_n``        1      in   async       north  core reset, active low
+   ``ring_rst_n``        1      in   async       north  ring reset, active low
+   ``reqC_valid``        1      in   core        west   request C present
+   ``reqC_ready``        1      out  core        west   agent takes request C
+   ``reqC_data``         64     in   core        west   request word
+   ``cplC_valid``        1      out  core        west   completion C present
+   ``cplC_ready``        1      in   core        west   fabric takes completion C
+   ``cplC_data``         64     out  core        west   completion word
+   ``snpP_valid``        1      out  core        east   one-cycle pulse, one snoop to peer P
+   ``snpP_data``         64     out  core        east   snoop word
+   ``snpP_credit``       1      in   core        east   one-cycle pulse, peer P returns one credit
+   ``rspP_valid``        1      in   core        east   one-cycle pulse, one response from peer P
+   ``rspP_data``         16     in   core        east   response word
+   ``ring_in_valid``     1      in   ring        north  a ring message is present
+   ``ring_in_data``      48     in   ring        north  ring message
+   ``ring_out_valid``    1      out  ring        north  a ring message is present, registered
+   ``ring_out_data``     48     out  ring        north  ring message, registered
+   ``ring_id``           3      in   static      north  this node's ring address, a strap
+   ``test_mode``         1      in   static      north  test mode, 0 in functional use
+   ``scan_en``           1      in   both        north  scan shift enable, 0 in functional use
+   ``scan_in``           24     in   both        north  scan chain inputs
+   ``scan_out``          24     out  both        north  scan chain outputs
+   ====================  =====  ===  ==========  =====  =====================================================
+
+The peer ports stand on the east edge in peer order, peer 0 northmost, with each
+peer's response port beside its snoop port.
+
+
+Words
+=====
+
+Request
+-------
+
+.. table:: ``reqC_data``
+
+   =========  ===============  =====================================================
+   Bits       Field            Meaning
+   =========  ===============  =====================================================
+   [42:0]     address          byte address, bits [6:0] are ignored
+   [44:43]    command          0 shared read (RDS), 1 ownership read (RDO),
+                               2 eviction (EVICT), 3 reserved
+   [47:45]    requester        GPU 0 to 7
+   [63:48]    transaction ID   returned in the completion
+   =========  ===============  =====================================================
+
+Completion
+----------
+
+.. table:: ``cplC_data``
+
+   =========  ===============  =====================================================
+   Bits       Field            Meaning
+   =========  ===============  =====================================================
+   [15:0]     transaction ID   from the request
+   [18:16]    requester        from the request
+   [20:19]    command          from the request
+   [22:21]    status           0 shared granted, 1 exclusive granted,
+                               2 eviction done, 3 error (reserved command)
+   [23]       forwarded        a peer answered a FORWARD with data
+   [26:24]    peer             the peer that supplied the data, 0 when not forwarded
+   [63:27]    zero
+   =========  ===============  =====================================================
+
+Snoop
+-----
+
+.. table:: ``snpP_data``
+
+   =========  ===============  =====================================================
+   Bits       Field            Meaning
+   =========  ===============  =====================================================
+   [42:0]     address          line address ([6:0] zero) for FORWARD and INVALIDATE,
+                               sector address ([8:0] zero) for BACK_INVALIDATE
+   [44:43]    kind             0 FORWARD, 1 INVALIDATE, 2 BACK_INVALIDATE, 3 unused
+   [48:45]    line mask        BACK_INVALIDATE: the lines of the sector that peer P
+                               holds, bit *n* for line *n*, otherwise zero
+   [53:49]    entry            pending-table entry 0 to 23, echoed in the response
+   [56:54]    requester        FORWARD: the GPU to send the line to. INVALIDATE: the
+                               requester of the transaction. BACK_INVALIDATE: zero
+   [63:57]    zero
+   =========  ===============  =====================================================
+
+A FORWARD asks the peer to send its copy of the line to the requester and keep a
+shared copy. An INVALIDATE asks it to drop the line. A BACK_INVALIDATE asks it to
+drop every line in the mask.
+
+Response
+--------
+
+.. table:: ``rspP_data``
+
+   =========  ===============  =====================================================
+   Bits       Field            Meaning
+   =========  ===============  =====================================================
+   [4:0]      entry            the entry field of the snoop answered
+   [5]        data supplied    the peer sent the line to the requester (FORWARD only)
+   [15:6]     zero
+   =========  ===============  =====================================================
+
+
+Handshakes
+==========
+
+Request and completion channels use valid and ready. A word is transferred at
+every rising edge at which both are high. The sender raises valid when it has a
+word and then keeps valid high and the word unchanged until the transfer. The
+receiver may raise and lower ready at any time, and valid does not wait for
+ready. The agent follows these rules on ``cplC_*`` and the fabric on
+``reqC_*``. Each channel transfers at most one word per cycle, so the agent
+accepts up to two requests per cycle.
+
+Snoops have no ready. The agent holds a credit count for each peer, 4 after
+power-on. It sends a snoop to P only while P's count is above zero, and each
+snoop takes one credit. ``snpP_valid`` is high for one cycle per snoop, and
+snoops to one peer may follow each other in consecutive cycles. Each one-cycle
+pulse on ``snpP_credit`` returns one credit.
+
+Responses have no ready either, because every response has its entry waiting for
+it. ``rspP_valid`` is high for one cycle per response. A peer may send a
+response and return a credit in the same cycle.
+
+
+Transactions
+============
+
+The filter tracks 512-byte sectors. A lookup hits when a way of the set holds
+the sector's tag, whatever the presence of the requested line. The sharers of a
+line are the GPUs whose presence bits are set for it, and the other sharers are
+those without the requester.
+
+.. table:: What each request does
+
+   ========  ===========================  =================================  ========================================  ===========================================
+   Command   Filter finds                 Filter update                      Snoops                                    Completion
+   ========  ===========================  =================================  ========================================  ===========================================
+   RDS       hit, other sharers           requester added                    one FORWARD to the lowest other sharer    after the response, status 0, forwarded
+                                                                                                                       from response bit 5, peer = that sharer
+                                                                                                                       if forwarded
+   RDS       hit, no other sharer         requester added                    none                                      from the result, status 0
+   RDS       miss                         way allocated, requester only      back-invalidation of a live victim        from the result, status 0
+   RDO       hit, other sharers           requester only                     INVALIDATE to every other sharer          after all responses, status 1
+   RDO       hit, no other sharer         requester only                     none                                      from the result, status 1
+   RDO       miss                         way allocated, requester only      back-invalidation of a live victim        from the result, status 1
+   EVICT     hit                          requester removed                  none                                      from the result, status 2
+   EVICT     miss                         none, no way written               none                                      from the result, status 2
+   3         any                          none, no way written               none                                      from the result, status 3
+   ========  ===========================  =================================  ========================================  ===========================================
+
+An entry left with no presence bit set after an eviction is free. The choice of
+the allocated way is given in the Snoop-filter agent specification, section
+Operation. A victim with live sharers gets one BACK_INVALIDATE to every GPU that
+holds any line of it, with that GPU's own line mask. The miss that caused it
+completes when the victim's pending entry is allocated, which can be before the
+back-invalidation's responses are in.
+
+A transaction that sends snoops holds a pending entry until every response is
+in. A line entry also holds it until its completion has read the stored payload.
+The entry index in a snoop is chosen by the agent among the free entries, and an
+index is not reused while any snoop or completion of its transaction is
+outstanding.
+
+
+Collisions
+==========
+
+Requests that meet on one line, set, slice or resource have the outcome stated
+here. Address bits [10:9] select the slice, so requests for one line or one
+sector always go to the same slice, and the ordering below is always between
+requests of one slice.
+
+Each channel keeps its requests in order. A request waits at the head of its
+channel while its line matches a pending entry (a line entry on its line or a
+back-invalidation entry on its sector), and the channel's later requests wait
+behind it.
+
+Two channels in one cycle on one line
+-------------------------------------
+
+When the heads of both channels go to the same slice in one cycle, one is
+dispatched first and the other at least two cycles later. For two requests on
+one line, the first is the channel that lost the previous conflict on one line,
+and after a core reset it is channel 0. The outcome is that of the two requests
+handled one after the other in that order. The second one's lookup sees the first one's filter update, and if
+the first takes a pending entry, the second completes only after that entry has
+retired.
+
+For example, GPU 1 on channel 0 and GPU 2 on channel 1 send a shared read for an
+untracked line in the same cycle, and channel 0 goes first. GPU 1's read misses,
+allocates a way and completes with status 0. GPU 2's read then hits with GPU 1 as
+the other sharer, so GPU 1 receives a FORWARD with requester 2, which it holds
+until its own completion has arrived. GPU 2's completion follows GPU 1's
+response. The next time the two channels meet on one line, channel 1 goes first.
+
+Two channels in one cycle on one set or one slice
+-------------------------------------------------
+
+Two requests for different lines of one slice are ordered the same way, with a
+priority of their own. The first is the channel that lost the previous conflict
+between different lines of one slice, and channel 0 after a core reset. A conflict
+of one kind leaves the other kind's priority unchanged. For one set, the second
+lookup sees the first one's update, so the first
+one's allocation decides which ways are free or have the fewest sharers for the
+second. For two lines of one sector, the second hits on the entry that the first
+allocated. For different sets the order changes only the timing.
+
+Requests for different slices are independent. They are dispatched in the same
+cycle when both slices are free, and no order between them is kept.
+
+Same line back to back on one channel
+-------------------------------------
+
+The two requests are handled in the order of the channel. The second one's
+lookup sees the first one's update through the slice's bypass. If the first one
+takes a pending entry, the second completes only after that entry has retired.
+If neither takes an entry, both complete from their results in order, and both
+completions leave on the channel in that order.
+
+A victim and a forward on one sector
+------------------------------------
+
+A miss may replace a sector while a FORWARD or INVALIDATE for one of its lines
+still has a response outstanding or its completion has not yet read its payload.
+No BACK_INVALIDATE for the sector is sent until that line entry has retired, and
+the miss does not complete before its victim's entry is allocated. The agent
+holds both until the line entry has retired. The forward's requester thus has its
+completion queued before the back-invalidation is sent, and holds the
+back-invalidation until the completion arrives by the peers' hold rule.
+
+A request and a back-invalidation in flight
+-------------------------------------------
+
+A request for any line of a sector with a back-invalidation entry waits at the
+head of its channel until every response to the back-invalidation is in. A
+request that was dispatched before the entry existed looks up the filter, but its
+result waits until the entry retires before it takes an entry, sends snoops or
+completes. In particular, a lookup that misses because an older lookup has just
+evicted its sector completes only after that eviction's back-invalidation has
+retired.
+
+A response and a reset
+----------------------
+
+A response is counted against its peer's outstanding-snoop count in every cycle,
+during a core reset too. After a core reset, ingress stays closed until every
+peer has answered every snoop sent before the reset, so every response that
+arrives during that time belongs to an old snoop and is counted and dropped. A
+response never reaches an entry allocated after the reset. A ring reset has no
+effect on responses.
+
+Two results allocating entries in one cycle
+-------------------------------------------
+
+Results of different slices never share a line or a sector, so their order does
+not matter for coherence. Each slice allocates from its own six entries (6s to
+6s+5 for slice s), so results of different slices never compete for an entry. At
+most one result per channel is handled in a cycle, and the results of one
+channel's slices take turns in round robin. A result whose slice has no free
+entry waits in its result queue until one of that slice's entries retires. The
+entry index within the slice's six is any free one, and a testbench must not
+predict it.
+
+Credits at zero
+---------------
+
+While P's credit count is zero, snoops to P wait in P's queue in the order they
+were made, and snoops to other peers go on. When P's queue is full, a result
+that has a snoop for P waits at the head of its slice's result queue, that slice
+then stops taking lookups, and the channels stop once their heads need that
+slice. Nothing is lost. Each returned credit lets one waiting snoop go, in order.
+
+Completions held
+----------------
+
+While ``cplC_ready`` is low, ``cplC_valid`` and ``cplC_data`` are held and
+channel C's completion queue fills. Then results that complete on channel C wait
+at the heads of their result queues, which also stops the other channel's
+results behind them, and line entries whose completion cannot be queued keep
+their entries. Requests then wait and both ``reqC_ready`` fall. Nothing is lost,
+and traffic resumes when ``cplC_ready`` rises. Completions of one channel leave
+in the order they were queued. A later request for a line completes after an
+earlier one for the same line on the same channel. Completions on different
+channels have no order between them.
+
+
+Requirements on the fabric and the peers
+========================================
+
+The agent relies on the following. The testbench's fabric and peers obey them.
+
+* A GPU has at most one request outstanding for a line, from the transfer of the
+  request to the arrival of its completion.
+* A GPU sends RDS or RDO only for a line it does not hold, and drops a line only
+  by an EVICT, which it sends after dropping its copy.
+* A GPU that has an RDS or RDO outstanding for a line holds every snoop for that
+  line, including a BACK_INVALIDATE whose mask covers the line, until that
+  request's completion has arrived. It answers every other snoop without waiting
+  for its own requests.
+* A peer answers every snoop with exactly one response, carrying the snoop's
+  entry, in any order and after any delay.
+* A peer returns one credit for every snoop it has taken, with one pulse of
+  ``snpP_credit``, and never holds more than 4 credits' worth of snoops.
+* The fabric does not make ``cplC_ready`` depend on any snoop's response, and
+  keeps ``reqC_valid`` and ``reqC_data`` stable until the transfer.
+* During power-on, while both resets are low, no peer sends a credit or a
+  response.
+
+The hold rule is needed because a completion and a later snoop for the same line
+travel on different paths. Without it, a GPU could answer an INVALIDATE for a
+line it has not yet received, and then cache the line without the filter's
+knowledge. The first two rules keep the hold rule free of deadlock. A GPU that
+held a line while it asked for it again could hold a snoop that an older
+transaction needs, while its own request waits for that transaction.
+
+
+Register ring
+=============
+
+The ring carries 48-bit messages, one per ``ring_clk`` cycle.
+
+.. table:: Ring message
+
+   =========  ===============  =====================================================
+   Bits       Field            Meaning
+   =========  ===============  =====================================================
+   [2:0]      node             ring address of the destination node
+   [3]        response         0 request, 1 response
+   [4]        write            1 write, 0 read
+   [5]        error            responses only
+   [7:6]      zero
+   [15:8]     address          register word address
+   [47:16]    data             write data, or read data in a response
+   =========  ===============  =====================================================
+
+``ring_out`` is registered. A response, or a request for another node, appears
+on ``ring_out`` unchanged one ring cycle after it was sampled on ``ring_in``.
+A request whose node field equals ``ring_id`` is taken off the ring, which frees
+its output slot.
+
+If the node is idle, it starts the access in the core domain and later places
+the response in the first ring cycle whose output slot is free, that is, in
+which no message is passing through. The response has the request's node,
+address and write fields, response 1, the error bit, and the read data or, for
+a write, the written data. With free slots the response appears at most
+8 ring cycles after the request.
+
+If the node is still busy with an earlier access, it answers at once in the slot
+that the request freed, with the error bit set and the request's data, and the
+request is not performed.
+
+The error bit is also set, with the access not performed, for an unmapped
+address, a write to a read-only register, a write to INJECT while its arm bit is
+1, and an access that reaches the core domain while it is in reset. An error
+response carries the request's data unchanged.
+
+Register accesses cross to ``core_clk`` over a request toggle and an acknowledge
+toggle, each through a two-flop synchronizer, with the address and data held
+stable from the request toggle until the acknowledge. The behaviour of an access
+across a reset is given in section Resets.
+
+
+Registers
+=========
+
+Registers are 32 bits wide, in the core domain, and addressed by word. Bits not
+listed read as 0 and ignore writes. Every register not in the map is unmapped.
+
+.. table:: Register map
+
+   =======  ==========================  ======  ================
+   Address  Name                        Access  Reset value
+   =======  ==========================  ======  ================
+   0x00     ID                          RO      0x5F0A_0008
+   0x01     CONTROL                     RW      0x0000_0001
+   0x02     STATUS                      RO      live
+   0x03     ERROR_STATUS                RW1C    0x0000_0000
+   0x04     ERROR_LOG                   RO      0x0000_0000
+   0x05     INJECT                      RW      0x0000_0000
+   0x08     COUNT_REQUESTS              RO      0x0000_0000
+   0x09     COUNT_SNOOPS                RO      0x0000_0000
+   0x0A     COUNT_HITS                  RO      0x0000_0000
+   0x0B     COUNT_MISSES                RO      0x0000_0000
+   0x0C     COUNT_CORRECTED             RO      0x0000_0000
+   0x0D     COUNT_UNCORRECTABLE         RO      0x0000_0000
+   0x0E     COUNT_BACK_INVALIDATIONS    RO      0x0000_0000
+   =======  ==========================  ======  ================
+
+ID is 0x5F0A_0000 with ``WAYS`` in its low bits, so it reads 0x5F0A_0008 at
+8 ways.
+
+.. table:: CONTROL
+
+   ======  ================  =====  ==================================================
+   Bits    Field             Reset  Meaning
+   ======  ================  =====  ==================================================
+   [0]     ingress enable    1      0 holds ``req0_ready`` and ``req1_ready`` low,
+                                    and requests already taken go on
+   ======  ================  =====  ==================================================
+
+.. table:: STATUS
+
+   ======  ================  ==================================================
+   Bits    Field             Meaning
+   ======  ================  ==================================================
+   [0]     init done         every slice has finished its initialization sweep
+   [1]     peers idle        no peer has a snoop without its response
+   [12:8]  occupancy         pending-table entries in use, 0 to 24
+   ======  ================  ==================================================
+
+.. table:: ERROR_STATUS
+
+   ======  ====================  ==================================================
+   Bits    Field                 Meaning
+   ======  ====================  ==================================================
+   [0]     corrected seen        a lookup corrected a single-bit error
+   [1]     uncorrectable seen    a lookup found a double-bit error
+   ======  ====================  ==================================================
+
+Writing 1 to a bit clears it. A write that leaves both bits clear also clears
+ERROR_LOG.
+
+.. table:: ERROR_LOG
+
+   =======  ==============  ==================================================
+   Bits     Field           Meaning
+   =======  ==============  ==================================================
+   [7:0]    set             set of the lookup
+   [11:8]   way             lowest way with an error in that lookup
+   [13:12]  slice           slice of the lookup
+   [14]     uncorrectable   the lookup had a double-bit error in some way
+   [15]     valid           the fields above hold an error
+   =======  ==============  ==================================================
+
+The log holds the first lookup with an error since it was last clear, and later
+errors leave it unchanged. When results of two slices with errors are handled in
+the same cycle, the lower slice is logged. A core reset clears the log.
+
+.. table:: INJECT
+
+   =======  ==============  ==================================================
+   Bits     Field           Meaning
+   =======  ==============  ==================================================
+   [0]      arm             1 arms the slice, cleared by the agent once the
+                            error has been written
+   [1]      double          invert bit b as well
+   [7:2]    bit a           codeword bit to invert, 0 to 63
+   [13:8]   bit b           second codeword bit
+   [15:14]  slice           slice to arm
+   =======  ==============  ==================================================
+
+A write with arm 1 arms the selected slice. The next entry write of that slice
+stores its codeword with bit a (and bit b when double) inverted, and arm then
+reads 0. A lookup writes its entry unless it is an EVICT that misses or a
+reserved command. Equal bits a and b with double set cancel, so no error is
+stored. A write to INJECT while arm reads 1 is answered with the error bit and
+changes nothing.
+
+The counters are 32 bits wide and wrap. COUNT_REQUESTS counts requests taken on
+either channel, two in a cycle when both channels transfer. COUNT_SNOOPS counts
+snoops sent to all peers. COUNT_HITS and COUNT_MISSES count lookup results, so
+their sum equals COUNT_REQUESTS once the agent is idle. COUNT_CORRECTED and
+COUNT_UNCORRECTABLE count lookups with a corrected and with a double-bit error.
+COUNT_BACK_INVALIDATIONS counts victims with live sharers, one for each
+back-invalidation entry.
+
+
+Resets
+======
+
+Each domain has its own reset, and each can be asserted alone. A domain's logic
+is in reset from the moment its reset pin falls until the third rising edge of
+its clock after the pin rises, because the release passes a two-stage
+synchronizer. Reset ends at that edge. When ``test_mode`` is 1, the pins reach
+the logic directly.
+
+Core reset alone
+----------------
+
+While ``core_rst_n`` is low:
+
+* ``reqC_ready``, ``cplC_valid`` and ``snpP_valid`` are low. They fall as soon
+  as the pin falls, so no request is taken, no completion is offered and no snoop
+  is sent at any edge at which the core domain is in reset.
+* Requests taken before the reset get no completion. Snoops not yet sent are
+  dropped.
+* Every ``snpP_credit`` pulse is added to P's credit count, and every response is
+  counted against P's outstanding-snoop count and dropped.
+* The ring node passes messages through, and answers every access for this node
+  with the error bit set.
+
+The reset clears the filter, the pending table, every queue, the registers
+(CONTROL to 1, the others to 0) and the channel priority (channel 0 first). It
+does not clear the credit counts or the outstanding-snoop counts. These are
+cleared only when both resets are low together.
+
+After the reset ends, each slice sweeps all 256 sets of all ways, which takes
+256 cycles. ``reqC_ready`` rises once every slice has finished its sweep, every
+peer has answered every snoop sent before the reset, and CONTROL bit 0 is 1. The
+first request then taken is handled as on an empty filter, and its snoops, if
+any, can go out at once, since the credits were kept. Register accesses whose
+request is sampled at or after the first ring cycle that starts after the core
+reset ends are performed normally, including during the sweep.
+
+Ring reset alone
+----------------
+
+While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ``ring_in`` is
+ignored, so messages that reach the node then are lost. The reset clears the ring
+node's output register, its response and its record of any access. Core traffic
+and the registers are not affected.
+
+An access that is in flight between the domains when the ring reset falls is
+performed in the core domain at most once, and before the ring node leaves
+reset, provided that ``ring_rst_n`` stays low for at least 4 ring cycles while
+the core domain runs. No response is sent for it. The node keeps its request
+toggle and the access's address and data unchanged through the reset, and is
+busy until the core domain's acknowledge has arrived. A node that left reset
+after a shorter pulse can therefore answer the first request with the busy
+error. After a reset of at least 4 ring cycles, a request sampled in the first
+ring cycle after the reset ends is performed.
+
+An access in flight when a core reset falls ends with the error bit set. It may
+have been performed just before the reset, and it is never performed after it.
+The core side, while in reset, takes the ring side's synchronized request toggle
+as its acknowledge toggle, so that neither a request edge is lost nor one made up,
+and its response register holds the error bit.
+
+Both resets together
+--------------------
+
+Power-on holds both resets low together for at least 8 ring cycles, with both
+clocks running. This clears everything above, sets every peer's credit count to 4
+and its outstanding-snoop count to 0, and clears both handshake toggles.
+
+
+Test ports
+==========
+
+``test_mode`` and ``scan_en`` are held at 0 in functional use. In scan shift,
+both clocks run at 10 ns from their own ports, ``scan_en`` is 1, and each of the
+24 chains shifts from ``scan_in[n]`` to ``scan_out[n]``. The chains are listed in
+the Snoop-filter agent specification, section Clocks, resets and test.
+``ring_id`` is a strap and must not change while ``ring_rst_n`` is high.

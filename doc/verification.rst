@@ -1,0 +1,207 @@
+====================================
+Snoop-filter agent verification plan
+====================================
+
+The agent is verified by a self-checking testbench of the whole top,
+``sf_agent``, written from the Snoop-filter agent specification and interface by
+an engineer other than the RTL's author. The testbench drives the two request
+channels as the fabric, plays the eight GPUs on the peer ports, and reaches the
+registers over the ring. A reference model predicts what the agent must do, and
+a scoreboard compares every completion, snoop and ring response with it. The
+slices are tested where they stand, inside the top.
+
+The testbench runs in Verilator (``--binary --timing``) and in the project's
+simulator. It uses no DPI, writes no files, does not reach inside the design and
+does not override parameters. Each run ends with ``BENCH PASS`` or
+``BENCH FAIL`` as its last line, and a watchdog fails a run that stops making
+progress. The eleven runs together take less than 40 seconds.
+
+
+Reference model
+===============
+
+The model holds the filter of each slice (sets, ways, tags and presence), the
+pending table's entries as seen from the ports, and the state of each GPU's
+copy of each line. It applies each request in the order the agent must handle
+it, with the way choice, the victim rule and the transaction table of the
+interface, and from that predicts the snoops and the completion.
+
+In most cases the order of two requests on one slice follows from the ports,
+from the order of a channel and the conflict priorities between the channels. When a
+request has waited at its channel's head for a pending entry, the order between
+it and the other channel's requests for that slice depends on when the entry
+retired inside the agent. The model then accepts the outcome of either order and
+checks the invariants below, which hold for every legal order.
+
+The GPUs obey the requirements on the peers in the interface. Each holds a copy
+of every line it was granted, sends RDS or RDO only for lines it does not hold,
+evicts by EVICT, holds snoops by the hold rule, answers every snoop once and
+returns its credits.
+
+Checks in every run
+-------------------
+
+* Every request taken gets exactly one completion, on its own channel, with its
+  transaction ID, requester, command, status, forwarded bit and peer.
+* Every snoop goes to a GPU that the filter records as holding the line, with the
+  right kind, address, line mask and requester, and an entry index not in use by
+  another transaction.
+* No GPU holds a line exclusive while another holds it. A GPU that holds a line
+  is a sharer in the model's filter.
+* No snoop is sent to a peer without a credit, and no more than 4 are
+  outstanding per peer.
+* A completion that depends on snoops leaves only after all its responses.
+* Valid and ready rules hold on every channel, ``cplC_data`` is stable while
+  held, and no control output is unknown after reset.
+* When traffic stops, STATUS shows every peer idle and no entry in use, and the
+  counters equal the scoreboard's counts.
+
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Run
+     - Stimulus
+     - Checks
+   * - ``workload``
+     - Both channels, slices interleaved, 50% shared reads, 25% ownership reads,
+       25% evictions over 4,096 sectors, completions always ready, peers
+       answering 4 cycles after a snoop. Measured after the filter has warmed up.
+     - Sustained rate, printed as ``FIGURE requests_per_cycle``, at least 1.99.
+       The run also gives the activity for power.
+   * - ``latency``
+     - Lone requests in every slice on both channels, accepted on even and odd
+       edges: forwards, invalidations and back-invalidations.
+     - Largest number of cycles from acceptance to the peer's sampling of
+       ``snpP_valid``, printed as ``FIGURE snoop_latency``, at most 11.
+   * - ``same_line_sets``
+     - Both channels in one cycle on one line, one set, one sector and one slice.
+       Same line back to back on one channel. Same-set lookups read 2, 3, 4 and 6
+       cycles apart. The case of design review R1. A victim whose sector has a
+       forward in flight.
+     - Serial outcome in the stated order, both conflict priorities alternating,
+       the bypass result, and no BACK_INVALIDATE before the forward's entry has
+       retired.
+   * - ``backpressure``
+     - ``cplC_ready`` low for 20 cycles and more with four results on one
+       channel. A second request for a line whose completion is held (design
+       review R2 and R3). Gaps in ``reqC_valid``.
+     - No loss or duplicate, right transaction IDs, completions of one channel in
+       queue order, both ready outputs fall and recover.
+   * - ``hot_line``
+     - GPUs 0 and 1 on channel 0 and GPU 4 on channel 1 take turns at ownership
+       of one line, with other traffic behind them.
+     - An assertion bounds the wait of each channel's head, and both channels
+       make progress.
+   * - ``credits``
+     - Peers that return credits late or keep them at zero for a while. A second
+       phase with peers that answer after 12 cycles.
+     - Snoops to a peer without credit wait in order, others go on, nothing is
+       lost. The second phase prints its rate as
+       ``FIGURE requests_per_cycle_slow_peers``, without a bound.
+   * - ``ecc``
+     - Single and double errors armed through INJECT in every slice, followed by
+       lookups of the written set, also through the bypass.
+     - Corrected lookups behave as without the error. A double error makes the
+       way free for that lookup. ERROR_STATUS, ERROR_LOG, the clear rules and the
+       error counters. No error from a bypassed word.
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, with peers slower than the reset and the
+       256-cycle sweep, and in the middle of a ring access. A request and a ring
+       access in the first cycle after the reset ends.
+     - Ready low during the reset, the sweep and until every peer is idle.
+       Credits kept, old responses dropped. The interrupted access ends with the
+       error bit and is not performed again. The first request and access after
+       the reset are handled normally.
+   * - ``ring_reset``
+     - Ring reset alone in the middle of a register write, during core traffic.
+       A ring access in the first cycle after the reset ends.
+     - Core traffic goes on unchanged. The interrupted write is performed at most
+       once, no access is performed that was not sent, and the first access after
+       the reset is performed.
+   * - ``registers``
+     - Every register read and written, unmapped addresses, read-only writes,
+       two requests back to back, messages and responses for other nodes, CONTROL
+       ingress enable under traffic.
+     - Reset values, access types, error responses, busy error, pass-through one
+       ring cycle later, ready held low by CONTROL, counters and STATUS.
+   * - ``random``
+     - Random requests of all four commands over few sets, random completion and
+       credit back-pressure, random peer delays.
+     - The reference model and every invariant above.
+
+The design review's findings and the runs that cover them are listed in the
+Snoop-filter agent design review. Each counterexample found by the Murphi models
+becomes a directed case in one of these runs.
+
+
+Figures
+=======
+
+.. table:: Figures printed by the testbench
+
+   ==========================================  ===========  ================================
+   Line                                        Run          Goal
+   ==========================================  ===========  ================================
+   ``FIGURE requests_per_cycle``               workload     at least 1.99
+   ``FIGURE snoop_latency``                    latency      at most 11
+   ``FIGURE requests_per_cycle_slow_peers``    credits      none, reported
+   ==========================================  ===========  ================================
+
+The sign-off reads them as ``bench_requests_per_cycle`` and
+``bench_max_snoop_latency``.
+
+
+Mutants and coverage
+====================
+
+The sign-off inserts mutants into the RTL and needs the runs to catch 26 of 30
+drawn over all modules, and 14 of 20 drawn in control logic (state machines,
+counters, enables, resets and one-bit outputs). Mutants are run from the first
+landing whose testbench passes. Because the checks compare every output that
+matters in every cycle in which it is valid, a mutant in a queue, a counter or a
+priority bit shows as a wrong or missing completion, snoop or response. A
+survivor is answered with a better test, not with an exclusion.
+
+From RTL freeze on, all runs together must reach 90% of the RTL's lines and
+branches. Each exclusion names the module and line and gives its reason.
+
+The same runs are repeated on the synthesized and on the final netlists, from
+random and all-ones starting states, so the testbench judges no output before
+reset has acted.
+
+
+Scan and reset simulations
+==========================
+
+Two short simulations of the final netlists stand beside the testbench.
+
+The scan-shift simulation sets ``test_mode`` and ``scan_en`` to 1, runs both
+clocks at 10 ns, and shifts a pattern through each of the 24 chains. It checks
+that every chain has the length given by scan insertion and delivers the pattern
+at ``scan_out``, inverted where the chain inverts.
+
+The four-state reset simulation starts both levels with every flop unknown,
+applies the resets (both together, then each alone), and checks that no control
+output is unknown afterwards: ``reqC_ready``, ``cplC_valid``, ``snpP_valid`` and
+``ring_out_valid`` at the top, ``lk_ready`` and ``res_valid`` at the slice.
+
+
+Protocol models
+===============
+
+``make model`` runs the Murphi models of the message protocol and of the slice
+pipeline outside CI. Each must finish within five minutes. A model that does not
+is reduced, and the Snoop-filter agent specification says what it leaves out.
+
+
+Status
+======
+
+None of the above has been run yet. The testbench, the reference model and the
+two simulations are being written, and the results will be recorded in the run
+table as they come in.
