@@ -1,0 +1,36 @@
+# Team tools: commands, options and the recipes that call them
+
+# Commands
+SYNTH := gatesyn
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+
+# Versions that the stage stamps hold
+SYNTH_VERSION := $(SYNTH) --version
+PNR_VERSION := $(PNR) -version
+
+# Runs a laypnr script in batch
+PNR_RUN = $(PNR) -no_splash -exit -threads $(THREADS)
+
+# Macro views of the kit
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+WAY_RAM_LIB := $(KIT_LIB_DIR)/fakeram_256x64.lib
+PAYLOAD_RAM_LIB := $(KIT_LIB_DIR)/fakeregfile_32x46.lib
+
+# Scripts whose content every synthesis stamp holds
+SYNTH_SCRIPTS := tools/tools.mk tools/synth.tcl
+
+# Synthesis of one level
+# Arguments: top module, output folder, SDC, macro views, black boxes, reset inputs, sources.
+synthesize = $(SYNTH) tools/synth.tcl -top $(1) -out $(2) -sdc $(3) -macros "$(4)" -blackboxes "$(5)" \
+	-resets "$(6)" -sources "$(7)" > $(2)/synth.log 2>&1 || { tail -n 30 $(2)/synth.log; exit 1; }
+
+# Interim slice view for the top's synthesis, written from the synthesized slice netlist
+# Arguments: netlist, SDC, view.
+slice_view = VIEW_NETLIST=$(1) VIEW_SDC=$(2) VIEW_LIB=$(3) $(PNR_RUN) -log $(3:.lib=.log) tools/slice_view.tcl \
+	> /dev/null || { tail -n 30 $(3:.lib=.log); exit 1; }
+
+# Equivalence of a slice netlist with the RTL
+# Arguments: netlist, stages folder of its synthesis, work folder, sources.
+equiv_slice = tools/equiv_slice.sh $(1) $(2) $(3) $(4)
