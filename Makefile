@@ -1,0 +1,113 @@
+# Snoop-filter agent: synthesis of both levels, project checks, and the stages that flow/ and model/ add
+
+THREADS := 4
+BUILD := build
+SLICE_BUILD := $(BUILD)/sf_slice
+TOP_BUILD := $(BUILD)/sf_agent
+
+include tools/tools.mk
+
+# Sources
+# The macro models under rtl/models are for simulation only.
+PACKAGE_RTL := rtl/sf_pkg.sv
+LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
+SLICE_RTL := $(PACKAGE_RTL) $(LIB_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(PACKAGE_RTL) $(LIB_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+# Constraints by level and mode
+SLICE_FUNC_SDC := constraints/sf_slice.func.sdc
+SLICE_SHIFT_SDC := constraints/sf_slice.shift.sdc
+TOP_FUNC_SDC := constraints/sf_agent.func.sdc
+TOP_SHIFT_SDC := constraints/sf_agent.shift.sdc
+
+# Synthesized netlists and the SDC copies that later stages read
+SLICE_SYNTH_NETLIST := $(SLICE_BUILD)/1_synth.v
+SLICE_SYNTH_SDC := $(SLICE_BUILD)/1_synth.sdc
+TOP_SYNTH_NETLIST := $(TOP_BUILD)/1_synth.v
+TOP_SYNTH_SDC := $(TOP_BUILD)/1_synth.sdc
+
+# Slice view read by the top's synthesis
+# Until the layout writes the slice's own view, it is written from the synthesized slice netlist.
+SLICE_VIEW ?= $(SLICE_BUILD)/sf_slice_synth.lib
+
+# Netlist proved equal to the slice RTL, which the layout stages point at their last netlist
+SLICE_EQUIV_NETLIST ?= $(SLICE_SYNTH_NETLIST)
+
+# Targets that CI runs in order, to which included files add their own
+CI_STEPS := test-checks synth-slice synth-top equiv-slice
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+.PHONY: all ci synth-slice synth-top slice-view equiv-slice check-macros test-checks clean FORCE
+
+-include flow/flow.mk model/model.mk
+
+all: synth-slice synth-top
+
+ci:
+	$(MAKE) $(CI_STEPS)
+	$(MAKE) check-macros
+
+# Content stamps
+# A stage depends on a stamp that holds the sha256 of its input files and the version of its tool. The
+# stamp is rewritten only when that content changes, so a new date alone never redoes a stage.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# Slice synthesis
+synth-slice: $(SLICE_SYNTH_NETLIST)
+
+$(SLICE_BUILD)/synth.stamp: FORCE
+	$(call content_stamp,$(SLICE_RTL) $(SLICE_FUNC_SDC) $(WAY_RAM_LIB) $(SYNTH_SCRIPTS),$(SYNTH_VERSION))
+
+$(SLICE_SYNTH_NETLIST) $(SLICE_SYNTH_SDC) &: $(SLICE_BUILD)/synth.stamp
+	$(call synthesize,sf_slice,$(SLICE_BUILD),$(SLICE_FUNC_SDC),$(WAY_RAM_LIB),,core_rst_n,$(SLICE_RTL))
+	cat $(SLICE_BUILD)/synth_cells.txt
+
+# Interim slice view
+slice-view: $(SLICE_BUILD)/sf_slice_synth.lib
+
+$(SLICE_BUILD)/view.stamp: $(SLICE_SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SLICE_SYNTH_NETLIST) $(SLICE_FUNC_SDC) tools/slice_view.tcl,$(PNR_VERSION))
+
+$(SLICE_BUILD)/sf_slice_synth.lib: $(SLICE_BUILD)/view.stamp
+	$(call slice_view,$(SLICE_SYNTH_NETLIST),$(SLICE_FUNC_SDC),$@)
+
+# Top synthesis, with the four slices as hardened blocks
+synth-top: $(TOP_SYNTH_NETLIST)
+
+$(TOP_BUILD)/synth.stamp: $(SLICE_VIEW) FORCE
+	$(call content_stamp,$(TOP_RTL) $(TOP_FUNC_SDC) $(PAYLOAD_RAM_LIB) $(SLICE_VIEW) $(SYNTH_SCRIPTS),$(SYNTH_VERSION))
+
+$(TOP_SYNTH_NETLIST) $(TOP_SYNTH_SDC) &: $(TOP_BUILD)/synth.stamp
+	$(call synthesize,sf_agent,$(TOP_BUILD),$(TOP_FUNC_SDC),$(PAYLOAD_RAM_LIB) $(SLICE_VIEW),sf_slice,core_rst_n ring_rst_n,$(TOP_RTL))
+	cat $(TOP_BUILD)/synth_cells.txt
+
+# Slice netlist against the slice RTL
+equiv-slice: $(SLICE_EQUIV_NETLIST) $(SLICE_SYNTH_NETLIST)
+	$(call equiv_slice,$(SLICE_EQUIV_NETLIST),$(SLICE_BUILD)/stages,$(SLICE_BUILD)/equiv,$(SLICE_RTL))
+
+# Withdrawn macro
+# The project and everything under build/ are searched once the netlists exist.
+check-macros: $(SLICE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
+	python3 scripts/check_withdrawn_macro.py . $(BUILD)/
+
+# The withdrawn-macro check must reject its failing case
+test-checks:
+	@python3 scripts/check_withdrawn_macro.py tests/cases/withdrawn_macro/netlist.v > $(BUILD)/test_checks.log; \
+	status=$$?; \
+	cat $(BUILD)/test_checks.log; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL: tests/cases/withdrawn_macro/netlist.v names" $(BUILD)/test_checks.log; then \
+		echo "PASS: the check rejects the failing case"; \
+	else \
+		echo "FAIL: the check did not reject the failing case (exit $$status)"; \
+		exit 1; \
+	fi
+
+clean:
+	rm -rf $(SLICE_BUILD) $(TOP_BUILD) $(BUILD)/test_checks.log

@@ -1,0 +1,10 @@
+// Failing case for the withdrawn-macro check: one way built on the withdrawn shape
+module way_old (clk, ce, we, addr, wdata, rdata);
+  input clk;
+  input ce;
+  input we;
+  input [7:0] addr;
+  input [127:0] wdata;
+  output [127:0] rdata;
+  fakeram_256x128 u_ram (.clk(clk), .ce_in(ce), .we_in(we), .addr_in(addr), .wd_in(wdata), .rd_out(rdata));
+endmodule
