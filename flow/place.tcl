@@ -1,0 +1,50 @@
+# Placement: timing-driven global placement, scan stitching by location, design repair and detailed placement.
+# Ends with a timing report at the slow corner from placement parasitics, and a DEF of the placed database for sign-off.
+
+source flow/common.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+load_stage [file join $build_dir 4_scan.odb] $sdc_file
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+# Global placement
+global_placement -timing_driven -density $place_density
+write_db [file join $build_dir 5_1_gpl.odb]
+
+# Scan chains
+source flow/scan_stitch.tcl
+write_db [file join $build_dir 5_2_stitched.odb]
+
+# Constraint gaps
+# An unclocked register or an untimed endpoint stops the flow here.
+set setup_report [file join $report_dir 5_2_check_setup.txt]
+check_setup -verbose -no_clock -unconstrained_endpoints -loops > $setup_report
+if {[file size $setup_report] > 0} {
+  error "constraint gaps, see $setup_report"
+}
+
+# Slew, capacitance and fanout repair
+estimate_parasitics -placement
+repair_design
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+write_db [file join $build_dir 5_3_place.odb]
+write_def [file join $build_dir 5_3_place.def]
+write_verilog -remove_cells [list $tap_master] [file join $build_dir 5_3_place.v]
+
+# Timing at the slow corner
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew capacitance input_pin fanout} -digits 1 > [file join $report_dir 5_3_place_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir 5_3_place_electrical.txt]
+
+# Congestion read by a trial global route; the placed database is already written
+global_route -verbose -allow_congestion -congestion_report_file [file join $report_dir 5_3_congestion.rpt]
