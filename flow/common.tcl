@@ -17,11 +17,23 @@ read_lef [file join $lef_dir fakeram_256x64.lef]
 read_lef [file join $lef_dir fakeregfile_32x46.lef]
 
 # Corners
-# A picture or a check of the layout alone sets physical_only and reads no Liberty.
+# A picture or a check of the layout alone sets physical_only and reads no Liberty. A session that
+# writes a timing view sets view_corner (SS, TT or FF) and loads that corner alone.
 if {![info exists physical_only]} {
-  # The macros ship a typical view only, so both corners read that view.
-  define_corners slow fast
-  foreach corner {slow fast} corner_tag {SS FF} {
+  set corner_names {SS slow TT typical FF fast}
+  if {[info exists view_corner]} {
+    set corner_tags [list $view_corner]
+  } else {
+    set corner_tags {SS FF}
+  }
+  set corners {}
+  foreach corner_tag $corner_tags {
+    lappend corners [dict get $corner_names $corner_tag]
+  }
+  define_corners {*}$corners
+
+  # The macros ship a typical view only, so every corner reads that view.
+  foreach corner $corners corner_tag $corner_tags {
     foreach vt $vt_list {
       set vt_tag [expr {$vt eq "SL" ? "SLVT" : "${vt}VT"}]
       foreach group {AO INVBUF OA SIMPLE} release {211120 220122 211120 211120} {

@@ -1,4 +1,4 @@
-# Slice layout stages, from the synthesized netlist to the placed database
+# Layout stages of both levels, from the synthesized netlists to the placed databases and the slice's views
 
 BUILD ?= build
 SLICE_BUILD ?= $(BUILD)/sf_slice
@@ -13,37 +13,73 @@ SLICE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(PLATFORM_LEF)/fakeram_256x64.lef
 OPENROAD ?= openroad
 
-.PHONY: sf_slice-floorplan sf_slice-pdn sf_slice-scan sf_slice-place sf_slice-picture sf_slice-check-floorplan \
-	sf_slice-early test-check-floorplan
+# Slice views for the top
+# The top's synthesis and layout read the placed slice's views in place of the interim view.
+SLICE_VIEW_DIR = $(SLICE_BUILD)/views
+SLICE_VIEW_CORNERS = SS TT FF
+SLICE_VIEW := $(SLICE_BUILD)/views/sf_slice_SS.lib
+
+.PHONY: sf_slice-floorplan sf_slice-pdn sf_slice-scan sf_slice-place sf_slice-views sf_slice-picture \
+	sf_slice-check-floorplan sf_slice-early test-check-floorplan
 
 # Placed netlist for the equivalence proof, and the steps that CI adds
 SLICE_EQUIV_NETLIST = $(SLICE_BUILD)/5_3_place.v
-CI_STEPS += test-check-floorplan sf_slice-place sf_slice-check-floorplan
+CI_STEPS += test-check-floorplan sf_slice-place sf_slice-check-floorplan sf_slice-early
 
 sf_slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 sf_slice-pdn: $(SLICE_BUILD)/3_pdn.odb
 sf_slice-scan: $(SLICE_BUILD)/4_scan.odb
 sf_slice-place: $(SLICE_BUILD)/5_3_place.def
+sf_slice-views: $(SLICE_VIEW_DIR)/sf_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/sf_slice_$(corner).lib)
 sf_slice-picture: $(SLICE_BUILD)/sf_slice_placed.png
 
+# Stage stamps
+# Each stage depends on a stamp of its inputs' content and the router's version, so that a stage is
+# redone only when one of them changes.
+
 # Floorplan
-$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_NETLIST) $(SLICE_COMMON) flow/sf_slice/floorplan.tcl
+$(SLICE_BUILD)/2_floorplan.stamp: $(SLICE_NETLIST) FORCE
+	$(call content_stamp,$(SLICE_NETLIST) $(SLICE_COMMON) flow/sf_slice/floorplan.tcl,$(PNR_VERSION))
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.stamp
 	mkdir -p $(SLICE_BUILD)/logs
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/2_floorplan.log flow/sf_slice/floorplan.tcl
 
 # Power grid
-$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_floorplan.odb $(SLICE_COMMON) flow/sf_slice/pdn.tcl
+$(SLICE_BUILD)/3_pdn.stamp: $(SLICE_BUILD)/2_floorplan.odb FORCE
+	$(call content_stamp,$< $(SLICE_COMMON) flow/sf_slice/pdn.tcl,$(PNR_VERSION))
+
+$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/3_pdn.stamp
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/3_pdn.log flow/sf_slice/pdn.tcl
 
 # Scan flops
-$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/3_pdn.odb $(SLICE_COMMON) flow/scan_swap.tcl
+$(SLICE_BUILD)/4_scan.stamp: $(SLICE_BUILD)/3_pdn.odb FORCE
+	$(call content_stamp,$< $(SLICE_COMMON) flow/scan_swap.tcl,$(PNR_VERSION))
+
+$(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/4_scan.stamp
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/4_scan.log flow/scan_swap.tcl
 
 # Global placement, scan chains, repair and detailed placement
+$(SLICE_BUILD)/5_place.stamp: $(SLICE_BUILD)/4_scan.odb FORCE
+	$(call content_stamp,$< $(SLICE_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
+
 $(SLICE_BUILD)/5_1_gpl.odb $(SLICE_BUILD)/5_2_stitched.odb $(SLICE_BUILD)/5_3_place.odb $(SLICE_BUILD)/5_3_place.def \
-		$(SLICE_BUILD)/5_3_place.v &: \
-		$(SLICE_BUILD)/4_scan.odb $(SLICE_COMMON) flow/place.tcl flow/scan_stitch.tcl
+		$(SLICE_BUILD)/5_3_place.v &: $(SLICE_BUILD)/5_place.stamp
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/5_place.log flow/place.tcl
+
+# Abstract LEF
+$(SLICE_VIEW_DIR)/abstract.stamp: $(SLICE_BUILD)/5_3_place.odb FORCE
+	$(call content_stamp,$< flow/common.tcl flow/sf_slice/settings.tcl flow/sf_slice/abstract.tcl,$(PNR_VERSION))
+
+$(SLICE_VIEW_DIR)/sf_slice.lef: $(SLICE_VIEW_DIR)/abstract.stamp
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/6_abstract.log flow/sf_slice/abstract.tcl
+
+# Timing views, one router session for each corner
+$(SLICE_VIEW_DIR)/timing.stamp: $(SLICE_BUILD)/5_3_place.odb FORCE
+	$(call content_stamp,$< $(SLICE_COMMON) flow/sf_slice/timing_view.tcl,$(PNR_VERSION))
+
+$(SLICE_VIEW_DIR)/sf_slice_%.lib: $(SLICE_VIEW_DIR)/timing.stamp
+	VIEW_CORNER=$* $(SLICE_STAGE) -log $(SLICE_BUILD)/logs/6_view_$*.log flow/sf_slice/timing_view.tcl
 
 # Picture of the placed slice, drawn by OpenROAD from the DEF
 $(SLICE_BUILD)/sf_slice_placed.png: $(SLICE_BUILD)/5_3_place.def flow/sf_slice/picture.tcl
@@ -52,24 +88,36 @@ $(SLICE_BUILD)/sf_slice_placed.png: $(SLICE_BUILD)/5_3_place.def flow/sf_slice/p
 
 # Floorplan and scan targets on the placed DEF
 sf_slice-check-floorplan: $(SLICE_BUILD)/5_3_place.def
-	python3 scripts/check_floorplan.py --level sf_slice --def $< --settings flow/sf_slice/settings.tcl \
-		$(foreach lef,$(SLICE_LEFS),--lef $(lef))
+	python3 scripts/check_floorplan.py --level sf_slice --def $< --settings flow/sf_slice/settings.tcl $(SLICE_LEF_OPTIONS)
 
 # Sign-off's early checks on the placed DEF
 sf_slice-early: $(SLICE_BUILD)/5_3_place.def
-	signoff run signoff/sf_slice.toml --early $<
+	signoff run signoff/sf_slice.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/sf_slice.early
 
-# The floorplan check must reject its failing case
-test-check-floorplan:
-	@mkdir -p $(BUILD)
-	@python3 scripts/check_floorplan.py --level sf_slice --def tests/cases/check_floorplan_bad_slice.def \
-		--settings flow/sf_slice/settings.tcl $(foreach lef,$(SLICE_LEFS),--lef $(lef)) > $(BUILD)/test_check_floorplan.log; \
+# The floorplan check must reject its failing cases
+# Arguments: level, DEF, LEF options, the checks that must fail (separated by |), each a name or a whole line.
+define floorplan_rejects
+	@python3 scripts/check_floorplan.py --level $(1) --def $(2) --settings flow/$(1)/settings.tcl $(3) \
+		> $(BUILD)/test_check_floorplan_$(1).log; \
 	status=$$?; \
-	cat $(BUILD)/test_check_floorplan.log; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL macro columns" $(BUILD)/test_check_floorplan.log \
-		&& grep -q "^FAIL scan coverage" $(BUILD)/test_check_floorplan.log; then \
-		echo "PASS: the floorplan check rejects its failing case"; \
+	cat $(BUILD)/test_check_floorplan_$(1).log; \
+	missing=""; \
+	for check in "$(subst |," ",$(4))"; do \
+		grep -qE "^FAIL $$check(:|$$)" $(BUILD)/test_check_floorplan_$(1).log || missing="$$missing, $$check"; \
+	done; \
+	if [ $$status -eq 1 ] && [ -z "$$missing" ]; then \
+		echo "PASS: the floorplan check rejects $(2)"; \
 	else \
-		echo "FAIL: the floorplan check did not reject its failing case (exit $$status)"; \
+		echo "FAIL: the floorplan check did not reject $(2) (exit $$status, passed$$missing)"; \
 		exit 1; \
 	fi
+endef
+
+SLICE_LEF_OPTIONS = $(foreach lef,$(SLICE_LEFS),--lef $(lef))
+
+test-check-floorplan:
+	@mkdir -p $(BUILD)
+	$(call floorplan_rejects,sf_slice,tests/cases/check_floorplan_bad_slice.def,$(SLICE_LEF_OPTIONS),macro columns|scan coverage)
+	$(call floorplan_rejects,sf_agent,tests/cases/check_floorplan_bad_agent.def,$(SLICE_LEF_OPTIONS),keep-out|pin sides|routing layers: beyond the limits: signal M8)
+
+include flow/sf_agent/agent.mk

@@ -1,4 +1,4 @@
-# Placement: timing-driven global placement, scan stitching by location, design repair and detailed placement.
+# Placement: timing-driven global placement, scan stitching by location, design and setup repair, and detailed placement.
 # Ends with a timing report at the slow corner from placement parasitics, and a DEF of the placed database for sign-off.
 
 source flow/common.tcl
@@ -27,6 +27,11 @@ if {[file size $setup_report] > 0} {
 # Slew, capacitance and fanout repair
 estimate_parasitics -placement
 repair_design
+
+# Setup repair
+# The clocks are still ideal here, so the repair keeps 30 ps in hand for the skew that the clock tree
+# will add at the registers (about 30 ps on a tree of this size).
+repair_timing -setup -setup_margin 30
 
 # Legal placement
 detailed_placement

@@ -21,6 +21,7 @@ TARGETS = {
         "aspect": 2.0,
         "aspect_tolerance": 0.2,
         "top_layer": "M6",
+        "top_supply_layer": "M6",
         "way_master": "fakeram_256x64",
         "ways": 8,
         "macros_per_column": 4,
@@ -29,6 +30,7 @@ TARGETS = {
     },
     "sf_agent": {
         "top_layer": "M7",
+        "top_supply_layer": "M9",
         "scan_chains": {"core_clk": 7, "ring_clk": 1},
         "keepout_size_um": 25.0,
         "keepout_west_fraction": 0.60,
@@ -147,7 +149,7 @@ def section(text, name):
 
 
 def read_def(path):
-    """Die, components, pins, nets, blockages and metal layers of a DEF file."""
+    """Die, components, pins, nets, blockages, and the metal layers of signal and of supply wires and pins."""
     with open(path) as handle:
         text = handle.read()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
@@ -156,7 +158,7 @@ def read_def(path):
         raise CheckError(f"{path} has no UNITS or DIEAREA")
     scale = float(units.group(1))
     layout = {"die": tuple(int(value) / scale for value in die.groups()), "components": {}, "pins": {},
-              "nets": {}, "layers": set(), "blockages": [], "rows": []}
+              "nets": {}, "layers": {"signal": set(), "supply": set()}, "blockages": [], "rows": []}
 
     for row in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
                            text, re.M):
@@ -187,7 +189,7 @@ def read_def(path):
         layout["pins"][match.group(1)] = {"net": match.group(2), "use": use.group(1) if use else "SIGNAL",
                                           "direction": direction.group(1) if direction else "INPUT",
                                           "layers": layers, "places": places}
-        layout["layers"].update(layers)
+        layout["layers"]["supply" if use and use.group(1) in ("POWER", "GROUND") else "signal"].update(layers)
 
     for statement in section(text, "NETS").split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
@@ -195,10 +197,13 @@ def read_def(path):
             continue
         connections_text, _, routing = match.group(2).partition("+")
         layout["nets"][match.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections_text)
-        layout["layers"].update(re.findall(r"\b(M\d+)\b", routing))
+        layout["layers"]["signal"].update(re.findall(r"\b(M\d+)\b", routing))
 
+    # Special nets are supply wires unless they say otherwise
     for statement in section(text, "SPECIALNETS").split(";"):
-        layout["layers"].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)\b", statement))
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        kind = "signal" if use and use.group(1) not in ("POWER", "GROUND") else "supply"
+        layout["layers"][kind].update(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(M\d+)\b", statement))
 
     for statement in section(text, "BLOCKAGES").split(";"):
         kind = re.match(r"\s*-\s+(LAYER\s+(\S+)|PLACEMENT)", statement)
@@ -377,17 +382,22 @@ def check_pins(layout, targets):
 
 
 def check_layers(layout, settings, targets):
+    """Signal wires and pins up to the routing layer, supply wires and pins up to the supply layer."""
     highest = layer_number(targets["top_layer"])
-    used = sorted(layout["layers"], key=layer_number)
+    highest_supply = layer_number(targets["top_supply_layer"])
+    signal = sorted(layout["layers"]["signal"], key=layer_number)
+    supply = sorted(layout["layers"]["supply"], key=layer_number)
     flow_layers = [layer for key in ("signal_layers", "clock_layers") if key in settings
                    for layer in settings[key].split("-")]
-    problems = [layer for layer in used if layer_number(layer) > highest]
+    problems = [f"signal {layer}" for layer in signal if layer_number(layer) > highest]
+    problems += [f"supply {layer}" for layer in supply if layer_number(layer) > highest_supply]
     problems += [f"flow setting {layer}" for layer in flow_layers if layer_number(layer) > highest]
     if not flow_layers:
         problems.append("no routing layers in the flow settings")
     report("routing layers", not problems,
-           f"above {targets['top_layer']}: {' '.join(problems)}" if problems else
-           f"layout uses {' '.join(used)}, flow routes {settings.get('signal_layers')}, limit M1 to {targets['top_layer']}")
+           f"beyond the limits: {' '.join(problems)}" if problems else
+           f"signals on {' '.join(signal) or 'no layer'}, supplies on {' '.join(supply) or 'no layer'}, "
+           f"flow routes {settings.get('signal_layers')}, limits {targets['top_layer']} and {targets['top_supply_layer']}")
 
 
 def check_scan(layout, settings, targets):

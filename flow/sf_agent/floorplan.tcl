@@ -104,8 +104,9 @@ foreach row [$block getRows] {
 }
 
 # Payload macros
-# One column west of the keep-out, north edge down, pins (left edge) towards the pending table in
-# the middle of the spine; the channel between column and keep-out carries the routes around it.
+# One column west of the keep-out, north edge down, pins (left edge) towards the middle of the
+# spine, where the result stage writes them and the completion queues read them. The channel
+# between the column and the keep-out carries routes north and south.
 set payload_top $core_top
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

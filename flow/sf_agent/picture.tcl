@@ -1,5 +1,6 @@
 # Picture of the top from a DEF, for the documents
 
+set physical_only 1
 source flow/common.tcl
 source flow/sf_agent/settings.tcl
 

@@ -6,12 +6,16 @@ set build_dir [setting_from_env BUILD_DIR build/sf_agent]
 set netlist_file [setting_from_env NETLIST [file join $build_dir 1_synth.v]]
 set sdc_file [setting_from_env SDC constraints/sf_agent.func.sdc]
 
-# Slice views from the slice's placed database, read here because every stage needs them
+# Slice views from the slice's placed database
+# They are read here because every stage needs them; a plain Tcl reader of these settings has no
+# read_lef and skips them.
 set slice_master sf_slice
-set slice_lef [setting_from_env SLICE_LEF build/sf_slice/sf_slice.lef]
-set slice_lib_slow [setting_from_env SLICE_LIB_SLOW build/sf_slice/sf_slice_slow.lib]
-set slice_lib_fast [setting_from_env SLICE_LIB_FAST build/sf_slice/sf_slice_fast.lib]
-source flow/sf_agent/slice_views.tcl
+set slice_lef [setting_from_env SLICE_LEF build/sf_slice/views/sf_slice.lef]
+set slice_lib_slow [setting_from_env SLICE_LIB_SLOW build/sf_slice/views/sf_slice_SS.lib]
+set slice_lib_fast [setting_from_env SLICE_LIB_FAST build/sf_slice/views/sf_slice_FF.lib]
+if {[info commands read_lef] ne ""} {
+  source flow/sf_agent/slice_views.tcl
+}
 
 # Routing layers
 set signal_layers M2-M7
@@ -45,10 +49,12 @@ set peer_track_step 2
 set edge_pin_margin 2.0
 
 # Power grid
+# M5 straps every 2.16 um: at 5.4 um the thin M1 and M2 rails alone dropped 2% in the dense middle
+# of the spine, by the IR estimate on the placed design.
 set rail_width 0.018
 set m5_strap_width 0.12
 set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.16
 set m5_strap_offset 0.3
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
@@ -58,10 +64,23 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
+set payload_m5_strap_pitch 2.7
+set payload_m5_strap_offset 1.0
 set mesh_strap_width 1.6
-set mesh_strap_spacing 8.4
-set mesh_strap_pitch 20.0
+set mesh_strap_spacing 3.4
+set mesh_strap_pitch 10.0
 set mesh_strap_offset 4.0
+
+# Bumps for IR analysis, every 40 um for each rail, ground offset by half a pitch from power
+set bump_pitch 40.0
+set bump_pad 16.0
+
+# IR estimate
+# A slice counts as its eight way macros at 2.2 mW (the specification's IR power) and about 22 mW
+# of cells, scaled from the top's own cells per cell, until its own power run exists.
+set supply_voltage 0.63
+set slice_power_estimate 0.040
+set payload_power 0.0009
 
 # Scan
 # Each group: clock port, first bit of scan_in and scan_out, number of chains. Bits 0 to 15 are the
@@ -73,7 +92,12 @@ set scan_out_port scan_out
 set scan_out_buffer BUFx2_ASAP7_75t_R
 set sync_first_stage_pattern {first_stage}
 set scan_band_height 2.16
-set unscanned_masters {DFFASRHQNx1}
 
 # Placement
-set place_density 0.60
+# No placement regions: the timing-driven placer puts ingress and completion west, the snoop ports
+# east and the ring node north by itself. It puts the pending table beside the snoop ports, east of
+# the keep-out, because every port reads all 24 entries; a region that held the table in the middle
+# of the spine cost 0.85 ns of slack.
+# A density of 0.75 packs the spine's logic tighter than 0.6 and gave less negative slack on the
+# placed design with the slice's own abstract.
+set place_density 0.75

@@ -1,0 +1,19 @@
+# Liberty timing view of the placed slice at one corner (VIEW_CORNER: SS, TT or FF)
+# Each corner is written in a session of its own, because with several corners loaded the fast view
+# takes the slow clock-to-output, which hides hold misses at the top.
+
+set view_corner $::env(VIEW_CORNER)
+source flow/common.tcl
+source flow/sf_slice/settings.tcl
+set view_dir [file join $build_dir views]
+file mkdir $view_dir
+
+# Constraints without the outside drivers
+# The view would count the clock port's driving cell into every arc.
+set ::timing_view 1
+load_stage [file join $build_dir 5_3_place.odb] $sdc_file
+
+# View
+# ASAP7 has one set of wire RC, so every corner estimates its wires from the same values.
+estimate_parasitics -placement
+write_timing_model -library_name sf_slice_$view_corner -cell_name sf_slice [file join $view_dir sf_slice_$view_corner.lib]
