@@ -37,7 +37,7 @@ timing figures of the ``fakeram_256x64`` and ``fakeregfile_32x46`` macros come
 from a typical-only view with a 10% derate, so figures through them are
 estimates.
 
-The withdrawn ``fakeram_256x128`` appears in no view.
+The withdrawn 256x128 shape appears in no view.
 
 
 Die and pins

@@ -645,5 +645,5 @@ Budgets
    throughput                                                   at least 1.99 requests per cycle
    ===================  ======================================  =========================================
 
-The withdrawn ``fakeram_256x128`` is not in the technology set-up, and the build
+The withdrawn 256x128 shape is not in the technology set-up, and the build
 fails if any netlist, LEF list or DEF names it.
