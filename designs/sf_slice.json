@@ -1,0 +1,94 @@
+{
+ "top": "sf_slice",
+ "files": [
+  "rtl/sf_pkg.sv",
+  "rtl/lib/sf_way_ram.sv",
+  "rtl/slice/sf_bypass.sv",
+  "rtl/slice/sf_ecc_encode.sv",
+  "rtl/slice/sf_entry_update.sv",
+  "rtl/slice/sf_lookup_stages.sv",
+  "rtl/slice/sf_slice.sv",
+  "rtl/slice/sf_slice_control.sv",
+  "rtl/slice/sf_victim_select.sv",
+  "rtl/slice/sf_way_check.sv",
+  "rtl/slice/sf_way_compare.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "core_clk",
+   "period_ns": 1.25,
+   "target_ns": 1.25
+  }
+ ],
+ "reset": {
+  "port": "core_rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "sf_agent_tb",
+  "files": [
+   "rtl/top/sf_top_pkg.sv",
+   "rtl/lib/sf_clock_gate.sv",
+   "rtl/lib/sf_payload_ram.sv",
+   "rtl/lib/sf_reset_sync.sv",
+   "rtl/lib/sf_sync.sv",
+   "rtl/top/sf_agent.sv",
+   "rtl/top/sf_completion_queue.sv",
+   "rtl/top/sf_dispatch.sv",
+   "rtl/top/sf_ingress_buffer.sv",
+   "rtl/top/sf_pending_table.sv",
+   "rtl/top/sf_registers.sv",
+   "rtl/top/sf_reset_control.sv",
+   "rtl/top/sf_result_queue.sv",
+   "rtl/top/sf_result_stage.sv",
+   "rtl/top/sf_ring_node.sv",
+   "rtl/top/sf_snoop_port.sv",
+   "rtl/top/sf_snoop_reader.sv",
+   "tb/sf_bench_pkg.sv",
+   "tb/sf_reference_model.sv",
+   "tb/sf_scoreboard.sv",
+   "tb/sf_peer_model.sv",
+   "tb/sf_fabric_driver.sv",
+   "tb/sf_ring_driver.sv",
+   "tb/sf_agent_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "timescale": "1ns/1ps",
+  "instance": "dut.u_slice0",
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=same_line_sets",
+   "+test=backpressure",
+   "+test=hot_line",
+   "+test=credits",
+   "+test=ecc",
+   "+test=core_reset",
+   "+test=ring_reset",
+   "+test=registers",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/sf_reference_model.sv",
+ "macros": [
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/sf_slice.func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

@@ -1,0 +1,1516 @@
+// Self-checking top-level testbench of the snoop-filter agent.
+// One process per clock samples every output port at the rising edge, hands it to
+// the scoreboard, the peers and the ring checker, and drives the inputs for the next
+// edge with nonblocking assignments. The test named by +test= runs as a sequence of
+// tasks on the falling edges. Everything is checked at the ports.
+`timescale 1ns / 1ps
+
+module sf_agent_tb;
+
+  import sf_bench_pkg::*;
+  import sf_reference_model_pkg::*;
+  import sf_scoreboard_pkg::*;
+  import sf_peer_model_pkg::*;
+  import sf_fabric_driver_pkg::*;
+  import sf_ring_driver_pkg::*;
+
+  localparam int RING_NODE = 5;
+  localparam longint RUN_LIMIT_CYCLES = 40000;
+
+  // clocks, resets and test inputs
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = 24'd0;
+  logic [23:0] scan_out;
+
+  // fabric
+  logic req0_valid = 1'b0;
+  logic req0_ready;
+  logic [63:0] req0_data = 64'd0;
+  logic req1_valid = 1'b0;
+  logic req1_ready;
+  logic [63:0] req1_data = 64'd0;
+  logic cpl0_valid;
+  logic cpl0_ready = 1'b1;
+  logic [63:0] cpl0_data;
+  logic cpl1_valid;
+  logic cpl1_ready = 1'b1;
+  logic [63:0] cpl1_data;
+
+  // peers
+  logic [7:0] snp_valid;
+  logic [63:0] snp_data [8];
+  logic [7:0] snp_credit = 8'd0;
+  logic [7:0] rsp_valid = 8'd0;
+  logic [15:0] rsp_data [8] = '{default: 16'd0};
+
+  // ring
+  logic ring_in_valid = 1'b0;
+  logic [47:0] ring_in_data = 48'd0;
+  logic ring_out_valid;
+  logic [47:0] ring_out_data;
+  logic [2:0] ring_id = 3'(RING_NODE);
+
+  sf_agent dut (
+    .core_clk(core_clk),
+    .ring_clk(ring_clk),
+    .core_rst_n(core_rst_n),
+    .ring_rst_n(ring_rst_n),
+    .req0_valid(req0_valid),
+    .req0_ready(req0_ready),
+    .req0_data(req0_data),
+    .req1_valid(req1_valid),
+    .req1_ready(req1_ready),
+    .req1_data(req1_data),
+    .cpl0_valid(cpl0_valid),
+    .cpl0_ready(cpl0_ready),
+    .cpl0_data(cpl0_data),
+    .cpl1_valid(cpl1_valid),
+    .cpl1_ready(cpl1_ready),
+    .cpl1_data(cpl1_data),
+    .snp0_valid(snp_valid[0]),
+    .snp0_data(snp_data[0]),
+    .snp0_credit(snp_credit[0]),
+    .snp1_valid(snp_valid[1]),
+    .snp1_data(snp_data[1]),
+    .snp1_credit(snp_credit[1]),
+    .snp2_valid(snp_valid[2]),
+    .snp2_data(snp_data[2]),
+    .snp2_credit(snp_credit[2]),
+    .snp3_valid(snp_valid[3]),
+    .snp3_data(snp_data[3]),
+    .snp3_credit(snp_credit[3]),
+    .snp4_valid(snp_valid[4]),
+    .snp4_data(snp_data[4]),
+    .snp4_credit(snp_credit[4]),
+    .snp5_valid(snp_valid[5]),
+    .snp5_data(snp_data[5]),
+    .snp5_credit(snp_credit[5]),
+    .snp6_valid(snp_valid[6]),
+    .snp6_data(snp_data[6]),
+    .snp6_credit(snp_credit[6]),
+    .snp7_valid(snp_valid[7]),
+    .snp7_data(snp_data[7]),
+    .snp7_credit(snp_credit[7]),
+    .rsp0_valid(rsp_valid[0]),
+    .rsp0_data(rsp_data[0]),
+    .rsp1_valid(rsp_valid[1]),
+    .rsp1_data(rsp_data[1]),
+    .rsp2_valid(rsp_valid[2]),
+    .rsp2_data(rsp_data[2]),
+    .rsp3_valid(rsp_valid[3]),
+    .rsp3_data(rsp_data[3]),
+    .rsp4_valid(rsp_valid[4]),
+    .rsp4_data(rsp_data[4]),
+    .rsp5_valid(rsp_valid[5]),
+    .rsp5_data(rsp_data[5]),
+    .rsp6_valid(rsp_valid[6]),
+    .rsp6_data(rsp_data[6]),
+    .rsp7_valid(rsp_valid[7]),
+    .rsp7_data(rsp_data[7]),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ring_id(ring_id),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // testbench objects
+  sf_random random;
+  sf_random peer_random;
+  sf_reference_model model;
+  sf_scoreboard scoreboard;
+  sf_peers peers;
+  sf_fabric_driver fabric;
+  sf_ring_driver ring;
+  bit objects_ready = 0;
+
+  string test_name = "workload";
+  int seed = 1;
+  real core_period_ns = 1.25;
+
+  // core-domain state
+  longint core_cycle = 0;
+  bit judging = 0;
+  int reset_edges = 0;
+  longint core_release_cycle = -1;
+  bit awaiting_ready = 0;
+  longint first_ready_cycle = -1;
+  bit ready_after_reset_checked = 0;
+  int cpl_ready_percent [2] = '{100, 100};
+  bit cpl_hold [2] = '{0, 0};
+  longint wait_limit = 0;
+  bit held_valid [2] = '{0, 0};
+  logic [63:0] held_data [2] = '{64'd0, 64'd0};
+  int both_stalled_cycles = 0;
+  int expected_line_winner = 0;
+  longint longest_wait [2] = '{0, 0};
+  int completed_per_channel [2] = '{0, 0};
+
+  // ring-domain state
+  longint ring_cycle = 0;
+  bit ring_judging = 0;
+  int ring_reset_edges = 0;
+  bit foreign_traffic = 0;
+  int foreign_percent = 0;
+
+  // Core clock edge: sample, check, and drive the next inputs
+  always @(posedge core_clk) begin
+    if (objects_ready) begin
+      core_step();
+    end
+  end
+
+  function automatic void core_step();
+    bit in_reset;
+    sf_transaction transaction;
+    sf_snoop_record record;
+    core_cycle++;
+    scoreboard.tick(core_cycle);
+    in_reset = !core_rst_n;
+    if (in_reset) begin
+      reset_edges++;
+    end
+
+    // power-on reset: nothing is judged before it has acted
+    if (!judging) begin
+      if (in_reset && reset_edges >= 4) begin
+        judging = 1;
+      end
+      drive_core();
+      return;
+    end
+
+    // no transfer at any edge at which the core is in reset
+    if (in_reset) begin
+      if (req0_ready || req1_ready || cpl0_valid || cpl1_valid || snp_valid != 8'd0) begin
+        bench_error($sformatf("cycle %0d: transfer offered while the core is in reset (ready %b%b, completion %b%b, snoop %b)",
+                              core_cycle, req1_ready, req0_ready, cpl1_valid, cpl0_valid, snp_valid));
+      end
+    end else begin
+      check_held_completion(0, cpl0_valid, cpl0_data);
+      check_held_completion(1, cpl1_valid, cpl1_data);
+
+      // completions first, so a peer sees its line before a snoop at the same edge
+      if (cpl0_valid && cpl0_ready) begin
+        completion_arrived(0, cpl0_data);
+      end
+      if (cpl1_valid && cpl1_ready) begin
+        completion_arrived(1, cpl1_data);
+      end
+      for (int p = 0; p < PEERS; p++) begin
+        if (snp_valid[p]) begin
+          record = scoreboard.observe_snoop(p, snp_data[p], core_cycle);
+          peers.take(record, core_cycle);
+        end
+      end
+    end
+    held_valid[0] = !in_reset && cpl0_valid && !cpl0_ready;
+    held_valid[1] = !in_reset && cpl1_valid && !cpl1_ready;
+    held_data[0] = cpl0_data;
+    held_data[1] = cpl1_data;
+    if (!in_reset && !req0_ready && !req1_ready && fabric.channel[0].valid && fabric.channel[1].valid) begin
+      both_stalled_cycles++;
+    end
+
+    // credits sampled at this edge count after the snoops of this edge
+    for (int p = 0; p < PEERS; p++) begin
+      if (snp_credit[p]) begin
+        peers.credit_sampled(p);
+      end
+    end
+
+    // ingress stays closed until the sweep has ended and every peer is idle
+    if (!in_reset && awaiting_ready && (req0_ready || req1_ready)) begin
+      awaiting_ready = 0;
+      first_ready_cycle = core_cycle;
+      if (core_cycle - core_release_cycle < 258) begin
+        bench_error($sformatf("cycle %0d: request ready %0d cycles after the core reset pin rose, before the sweep could end",
+                              core_cycle, core_cycle - core_release_cycle));
+      end
+      if (!scoreboard.snoops_answered(core_cycle)) begin
+        bench_error($sformatf("cycle %0d: request ready while snoops sent before the core reset are still unanswered",
+                              core_cycle));
+      end
+    end
+
+    // requests accepted at this edge
+    if (!in_reset) begin
+      fabric.tick(core_cycle, req0_ready, req1_ready);
+    end
+    check_waits();
+
+    // a core reset acts at its first edge
+    if (in_reset && reset_edges == 1) begin
+      scoreboard.core_reset();
+      peers.core_reset();
+      fabric.core_reset();
+    end
+    if (!in_reset && reset_edges > 0) begin
+      reset_edges = 0;
+      core_release_cycle = core_cycle;
+      awaiting_ready = 1;
+    end
+
+    peers.tick(core_cycle);
+    drive_core();
+  endfunction
+
+  // a completion not taken stays offered and unchanged
+  function automatic void check_held_completion(int channel, logic valid, logic [63:0] word);
+    if (held_valid[channel] && (!valid || word != held_data[channel])) begin
+      bench_error($sformatf("cycle %0d: completion 0x%016h on channel %0d was withdrawn or changed before it was taken",
+                            core_cycle, held_data[channel], channel));
+    end
+  endfunction
+
+  function automatic void completion_arrived(int channel, logic [63:0] word);
+    sf_transaction transaction;
+    transaction = scoreboard.observe_completion(channel, word, core_cycle);
+    if (transaction != null) begin
+      peers.completed(transaction);
+      fabric.completed(transaction);
+      completed_per_channel[channel]++;
+      if (transaction.completion_cycle - transaction.present_cycle > longest_wait[channel]) begin
+        longest_wait[channel] = transaction.completion_cycle - transaction.present_cycle;
+      end
+      if (wait_limit > 0) begin
+        assert (transaction.completion_cycle - transaction.present_cycle <= wait_limit)
+        else bench_error($sformatf("%s waited %0d cycles from presentation to completion", transaction.describe(),
+                                   transaction.completion_cycle - transaction.present_cycle));
+      end
+    end
+  endfunction
+
+  // no channel head waits beyond the bound
+  function automatic void check_waits();
+    if (wait_limit > 0) begin
+      for (int c = 0; c < 2; c++) begin
+        if (fabric.channel[c].valid) begin
+          assert (core_cycle - fabric.channel[c].current.present_cycle <= wait_limit)
+          else bench_error($sformatf("channel %0d: request presented at cycle %0d still not accepted at cycle %0d",
+                                     c, fabric.channel[c].current.present_cycle, core_cycle));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void drive_core();
+    bit ready_next [2];
+    req0_valid <= fabric.channel[0].valid;
+    req0_data <= fabric.word(0);
+    req1_valid <= fabric.channel[1].valid;
+    req1_data <= fabric.word(1);
+    for (int p = 0; p < PEERS; p++) begin
+      rsp_valid[p] <= peers.response_valid[p];
+      rsp_data[p] <= peers.response_data[p];
+      snp_credit[p] <= peers.credit_pulse[p];
+    end
+    for (int c = 0; c < 2; c++) begin
+      ready_next[c] = !cpl_hold[c] && (cpl_ready_percent[c] >= 100 || random.chance(cpl_ready_percent[c]));
+    end
+    cpl0_ready <= ready_next[0];
+    cpl1_ready <= ready_next[1];
+  endfunction
+
+  // Ring clock edge
+  always @(posedge ring_clk) begin
+    if (objects_ready) begin
+      ring_step();
+    end
+  end
+
+  function automatic void ring_step();
+    ring_cycle++;
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+    end else begin
+      ring_reset_edges = 0;
+    end
+    if (!ring_judging && !ring_rst_n && ring_reset_edges >= 3) begin
+      ring_judging = 1;
+    end
+    if (ring_judging) begin
+      if (foreign_traffic && ring.send_queue.size() == 0 && random.chance(foreign_percent)) begin
+        ring.send_raw(ring.foreign_message(random));
+      end
+      ring.tick(ring_cycle, ring_rst_n, ring_in_valid, ring_in_data, ring_out_valid, ring_out_data);
+      ring_in_valid <= ring.drive_valid;
+      ring_in_data <= ring.drive_word;
+    end
+  endfunction
+
+  // Watchdog
+  always @(posedge core_clk) begin
+    if (core_cycle > RUN_LIMIT_CYCLES) begin
+      $display("watchdog: run exceeded %0d core cycles", RUN_LIMIT_CYCLES);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Common tasks
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic wait_ring(int cycles);
+    repeat (cycles) @(negedge ring_clk);
+  endtask
+
+  // Wait until no request, snoop or response is left anywhere
+  task automatic wait_settled(int limit, string where);
+    int waited = 0;
+    while (!(fabric.idle() && peers.snoops_waiting() == 0 && scoreboard.settled(core_cycle))) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("%s: agent not settled after %0d cycles (%0d requests outstanding, %0d snoops waiting at peers)",
+                              where, limit, scoreboard.outstanding(), peers.snoops_waiting()));
+        scoreboard.report_unsettled(core_cycle);
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_credits_home(int limit);
+    int waited = 0;
+    while (peers.credits_waiting() != 0 && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    wait_core(2);
+  endtask
+
+  // One register access through the ring; answered is 0 when no response came
+  task automatic ring_access(bit write, logic [7:0] address, logic [31:0] data, output bit answered, output bit error,
+                             output logic [31:0] read_data, input int limit = 80);
+    int waited = 0;
+    @(negedge ring_clk);
+    ring.start_access(write, address, data);
+    while (ring.access_state != 3 && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    answered = ring.access_state == 3;
+    error = ring.access_error;
+    read_data = ring.access_data;
+    ring.access_state = 0;
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [31:0] data);
+    bit answered;
+    bit error;
+    ring_access(0, address, 32'd0, answered, error, data);
+    if (!answered || error) begin
+      bench_error($sformatf("ring read of register 0x%02h: answered %0d error %0d", address, answered, error));
+    end
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] data, bit expect_error);
+    bit answered;
+    bit error;
+    logic [31:0] echo;
+    ring_access(1, address, data, answered, error, echo);
+    if (!answered || error != expect_error) begin
+      bench_error($sformatf("ring write of 0x%08h to register 0x%02h: answered %0d error %0d, expected error %0d",
+                            data, address, answered, error, expect_error));
+    end
+    if (answered && !error) begin
+      model.write_register(address, data);
+    end
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] data;
+    ring_read(address, data);
+    if (data !== expected) begin
+      bench_error($sformatf("register 0x%02h (%s) reads 0x%08h, expected 0x%08h", address, what, data, expected));
+    end
+  endtask
+
+  task automatic expect_model_register(logic [7:0] address, string what);
+    logic [31:0] data;
+    ring_read(address, data);
+    if (!model.register_matches(address, data)) begin
+      bench_error($sformatf("register 0x%02h (%s) reads 0x%08h, expected 0x%08h", address, what, data,
+                            model.read_register(address)));
+    end
+  endtask
+
+  // Every register against the model, with the agent quiet
+  task automatic check_registers(string where);
+    expect_register(REG_ID, ID_VALUE, {where, ": ID"});
+    expect_model_register(REG_CONTROL, {where, ": CONTROL"});
+    expect_model_register(REG_STATUS, {where, ": STATUS"});
+    expect_model_register(REG_ERROR_STATUS, {where, ": ERROR_STATUS"});
+    expect_model_register(REG_ERROR_LOG, {where, ": ERROR_LOG"});
+    expect_model_register(REG_INJECT, {where, ": INJECT"});
+    expect_model_register(REG_COUNT_REQUESTS, {where, ": COUNT_REQUESTS"});
+    expect_model_register(REG_COUNT_SNOOPS, {where, ": COUNT_SNOOPS"});
+    expect_model_register(REG_COUNT_HITS, {where, ": COUNT_HITS"});
+    expect_model_register(REG_COUNT_MISSES, {where, ": COUNT_MISSES"});
+    expect_model_register(REG_COUNT_CORRECTED, {where, ": COUNT_CORRECTED"});
+    expect_model_register(REG_COUNT_UNCORRECTABLE, {where, ": COUNT_UNCORRECTABLE"});
+    expect_model_register(REG_COUNT_BACK_INVALIDATIONS, {where, ": COUNT_BACK_INVALIDATIONS"});
+  endtask
+
+  // Settle, then check the filter against the GPUs and the registers against the model
+  task automatic settle_and_audit(string where, bit registers);
+    wait_settled(4000, where);
+    peers.audit();
+    if (registers) begin
+      check_registers(where);
+    end
+  endtask
+
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(130.0);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core(300);
+    if (awaiting_ready) begin
+      bench_error("request ready did not rise after the power-on sweep");
+    end
+  endtask
+
+  // start an access and return just after the edge at which the node samples it
+  task automatic start_and_wait_sampled(bit write, logic [7:0] address, logic [31:0] data);
+    int waited = 0;
+    @(negedge ring_clk);
+    ring.start_access(write, address, data);
+    while (!(ring_in_valid && ring_in_data == ring.access_word) && waited < 20) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    @(posedge ring_clk);
+  endtask
+
+  function automatic logic [42:0] address_at(int slice, int set_index, int tag, int line);
+    return make_address(slice, set_index, 24'(tag), line);
+  endfunction
+
+  // request presented at the given cycle or later
+  function automatic sf_transaction request(int channel, int gpu, int command, logic [42:0] address,
+                                            longint earliest = 0);
+    return fabric.push(channel, gpu, command, address, earliest);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Tests
+
+  // Sustained two requests per cycle from a warm filter
+  task automatic test_workload();
+    longint start_cycle;
+    longint end_cycle;
+    int start_accepted;
+    int end_accepted;
+    int start_empty;
+    int start_stalled;
+    int start_behind;
+    real rate;
+    fabric.scattered_working_set(1024);
+    fabric.channel[0].slices = '{0, 1};
+    fabric.channel[1].slices = '{2, 3};
+    fabric.channel[0].alternate = 1;
+    fabric.channel[1].alternate = 1;
+    fabric.shared_target_percent = 75;
+    fabric.cross_channel_exclusive = 0;
+    peers.set_all_delays(4, 4, 2);
+    fabric.percent_rds = 100;
+    fabric.percent_rdo = 0;
+    fabric.percent_evict = 0;
+    fabric.shared_target_percent = 0;
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    wait_core(1500);
+    fabric.percent_rds = 50;
+    fabric.percent_rdo = 25;
+    fabric.percent_evict = 25;
+    fabric.shared_target_percent = 75;
+    wait_core(1000);
+    start_cycle = core_cycle;
+    start_accepted = fabric.channel[0].accepted + fabric.channel[1].accepted;
+    start_empty = fabric.channel[0].empty_cycles + fabric.channel[1].empty_cycles;
+    start_stalled = fabric.channel[0].stalled_cycles + fabric.channel[1].stalled_cycles;
+    start_behind = fabric.channel[0].stalled_behind_line + fabric.channel[1].stalled_behind_line;
+    scoreboard.statistics_from = core_cycle;
+    scoreboard.statistics_to = core_cycle + 6000;
+    wait_core(6000);
+    end_cycle = core_cycle;
+    end_accepted = fabric.channel[0].accepted + fabric.channel[1].accepted;
+    $display("workload: channel cycles without a request %0d, with a request not accepted %0d (%0d behind a request for the same line)",
+             fabric.channel[0].empty_cycles + fabric.channel[1].empty_cycles - start_empty,
+             fabric.channel[0].stalled_cycles + fabric.channel[1].stalled_cycles - start_stalled,
+             fabric.channel[0].stalled_behind_line + fabric.channel[1].stalled_behind_line - start_behind);
+    fabric.channel[0].generate_requests = 0;
+    fabric.channel[1].generate_requests = 0;
+    settle_and_audit("workload", 1);
+    rate = real'(end_accepted - start_accepted) / real'(end_cycle - start_cycle);
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+    $display("FIGURE snooping_share %0.3f", real'(scoreboard.statistics_snooping) / real'(scoreboard.statistics_requests));
+    $display("workload: %0d requests in %0d cycles, %0d snooped, %0d evicted a live sector",
+             end_accepted - start_accepted, end_cycle - start_cycle, scoreboard.statistics_snooping,
+             scoreboard.statistics_victims);
+    if (rate < 1.99) begin
+      $display("workload: rate below the goal of 1.99 requests per cycle");
+    end
+  endtask
+
+  // Uncontended snooping requests on both edge parities
+  task automatic test_latency();
+    sf_transaction setup [16];
+    sf_transaction probe;
+    logic [42:0] address;
+    int worst = 0;
+    int latency;
+    bit parity_seen [2] = '{0, 0};
+    peers.set_all_delays(4, 4, 2);
+    for (int k = 0; k < 16; k++) begin
+      address = address_at(k % 4, 16 + k * 9, 100 + k, k % 4);
+      setup[k] = request(k % 2, k % 8, CMD_RDS, address);
+      wait_settled(200, "latency set-up");
+    end
+    for (int k = 0; k < 16; k++) begin
+      wait_core(20);
+      probe = request((k / 2) % 2, (k + 3) % 8, k % 3 == 0 ? CMD_RDO : CMD_RDS, setup[k].address,
+                      core_cycle + 3 + (k % 2));
+      wait_settled(200, "latency probe");
+      if (probe.snoop_mask == 8'd0) begin
+        bench_error($sformatf("latency probe %s did not snoop", probe.describe()));
+      end else begin
+        latency = int'(probe.first_event_cycle - probe.accept_cycle);
+        parity_seen[int'(probe.accept_cycle % 2)] = 1;
+        $display("latency: %s snooped after %0d cycles", probe.describe(), latency);
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+    end
+
+    // back-invalidations: a miss in a full set evicts way 0
+    for (int k = 0; k < 4; k++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        void'(request(0, w, CMD_RDS, address_at(k, 200 + k, 300 + w, w % 4)));
+      end
+      wait_settled(300, "latency set-up of a full set");
+      wait_core(20);
+      probe = request(k % 2, 7, CMD_RDS, address_at(k, 200 + k, 400, 0), core_cycle + 3 + (k % 2));
+      wait_settled(200, "latency probe of a back-invalidation");
+      latency = int'(scoreboard.last_snoop_cycle - probe.accept_cycle);
+      parity_seen[int'(probe.accept_cycle % 2)] = 1;
+      $display("latency: back-invalidation from %s after %0d cycles", probe.describe(), latency);
+      if (latency > worst) begin
+        worst = latency;
+      end
+    end
+    if (!parity_seen[0] || !parity_seen[1]) begin
+      bench_error("latency: requests were not accepted on both edge parities");
+    end
+    $display("FIGURE snoop_latency %0d", worst);
+    assert (worst <= 11)
+    else bench_error($sformatf("snoop latency %0d exceeds the limit of 11 cycles", worst));
+    settle_and_audit("latency", 1);
+  endtask
+
+  // Same line on both channels at once, same-set spacing, eviction under a request in flight
+  task automatic test_same_line_sets();
+    logic [42:0] shared_line;
+    int commands [4][2] = '{'{CMD_RDO, CMD_RDS}, '{CMD_RDS, CMD_RDS}, '{CMD_RDO, CMD_RDO}, '{CMD_EVICT, CMD_RDO}};
+    peers.set_all_delays(3, 6, 2);
+
+    // two requests for one line in one cycle: one order, and the priority alternates
+    for (int k = 0; k < 8; k++) begin
+      longint start;
+      sf_transaction first;
+      sf_transaction second;
+      int winner;
+      shared_line = address_at(k % 4, 40 + k, 7, k % 4);
+      void'(request(k % 2, 5, CMD_RDS, shared_line));
+      wait_settled(300, "same line set-up");
+      void'(request(1 - k % 2, 6, CMD_RDS, shared_line));
+      wait_settled(300, "same line set-up");
+      start = core_cycle + 4;
+      if (commands[k % 4][0] == CMD_EVICT) begin
+        first = request(0, 5, CMD_EVICT, shared_line, start);
+      end else begin
+        first = request(0, 1, commands[k % 4][0], shared_line, start);
+      end
+      second = request(1, 2, commands[k % 4][1], shared_line, start);
+      wait_settled(300, "same line pair");
+      if (first.accept_cycle != second.accept_cycle) begin
+        $display("note: same-line pair accepted at cycles %0d and %0d", first.accept_cycle, second.accept_cycle);
+      end else begin
+        winner = first.retire_rank < second.retire_rank ? 0 : 1;
+        if (winner != expected_line_winner) begin
+          bench_error($sformatf("same-line conflict at cycle %0d went to channel %0d, expected channel %0d",
+                                first.accept_cycle, winner, expected_line_winner));
+        end
+        expected_line_winner = 1 - winner;
+      end
+    end
+
+    // both channels in one cycle on one set: an ownership read that changes the victim
+    for (int k = 0; k < 4; k++) begin
+      longint start;
+      int set_index = 80 + k;
+      for (int w = 0; w < WAYS; w++) begin
+        void'(request(0, w, CMD_RDS, address_at(k, set_index, 20 + w, 0)));
+        if (w != 5) begin
+          void'(request(0, (w + 1) % 8, CMD_RDS, address_at(k, set_index, 20 + w, 0)));
+        end
+      end
+      wait_settled(400, "one-set pair set-up");
+      start = core_cycle + 4;
+      void'(request(k % 2, 7, CMD_RDS, address_at(k, set_index, 40, 1), start));
+      void'(request(1 - k % 2, 4, CMD_RDO, address_at(k, set_index, 22, 0), start));
+      wait_settled(400, "one-set pair");
+    end
+
+    // both channels in one cycle on one sector and on one slice
+    for (int k = 0; k < 8; k++) begin
+      longint start;
+      int slice = k % 4;
+      int set_index = 90 + k;
+      void'(request(0, 3, CMD_RDS, address_at(slice, set_index, 1, 0)));
+      wait_settled(300, "pair set-up");
+      start = core_cycle + 4;
+      if (k < 4) begin
+        void'(request(0, 4, CMD_RDO, address_at(slice, set_index, 1, 0), start));
+        void'(request(1, 5, CMD_RDS, address_at(slice, set_index, 1, 3), start));
+      end else begin
+        void'(request(0, 6, CMD_RDS, address_at(slice, set_index, 1, 2), start));
+        void'(request(1, 7, CMD_RDS, address_at(slice, set_index + 1, 9, 2), start));
+      end
+      wait_settled(300, "pair on one sector or slice");
+    end
+
+    // same-set lookups at spacings 2 to 6 on one slice
+    for (int spacing = 2; spacing <= 6; spacing++) begin
+      int slice = spacing % 4;
+      int set_index = 60 + spacing;
+      longint start = core_cycle + 4;
+      sf_transaction first;
+      sf_transaction second;
+
+      // hit on the entry just allocated
+      first = request(0, 1, CMD_RDS, address_at(slice, set_index, 1, 0), start);
+      second = request(0, 2, CMD_RDS, address_at(slice, set_index, 1, 0), start + spacing);
+      wait_settled(300, "bypass hit");
+      report_spacing(first, second, spacing);
+
+      // invalidation of the sharer just added
+      start = core_cycle + 4;
+      first = request(0, 3, CMD_RDS, address_at(slice, set_index, 1, 1), start);
+      second = request(0, 4, CMD_RDO, address_at(slice, set_index, 1, 1), start + spacing);
+      wait_settled(300, "bypass invalidate");
+      report_spacing(first, second, spacing);
+
+      // eviction that frees the entry, then a read of the sector
+      start = core_cycle + 4;
+      void'(request(0, 5, CMD_RDS, address_at(slice, set_index, 2, 2), start));
+      wait_settled(300, "bypass eviction set-up");
+      start = core_cycle + 4;
+      first = request(0, 5, CMD_EVICT, address_at(slice, set_index, 2, 2), start);
+      second = request(0, 6, CMD_RDS, address_at(slice, set_index, 2, 3), start + spacing);
+      wait_settled(300, "bypass eviction");
+      report_spacing(first, second, spacing);
+
+      // filling the set: each allocation must see the one before
+      start = core_cycle + 4;
+      for (int i = 0; i < 8; i++) begin
+        void'(request(i % 2 == 0 ? 0 : 0, i % 8, CMD_RDS, address_at(slice, set_index, 10 + i, 0), start + i * spacing));
+      end
+      wait_settled(400, "bypass fill");
+      start = core_cycle + 4;
+      first = request(0, 7, CMD_RDO, address_at(slice, set_index, 30, 1), start);
+      second = request(0, 6, CMD_RDS, address_at(slice, set_index, 31, 1), start + spacing);
+      wait_settled(400, "bypass victims");
+      report_spacing(first, second, spacing);
+    end
+    settle_and_audit("same-set spacing", 0);
+
+    // a miss evicts a live sector while a request for it is in flight
+    evict_under_request(1, 100);
+    evict_under_request(2, 101);
+
+    // a victim whose sector has a forward in flight
+    victim_under_forward(3, 102);
+    victim_under_forward(0, 103);
+    settle_and_audit("same line and sets", 1);
+  endtask
+
+  task automatic report_spacing(sf_transaction first, sf_transaction second, int spacing);
+    if (second.accept_cycle - first.accept_cycle != spacing) begin
+      $display("note: same-set pair accepted %0d cycles apart instead of %0d", second.accept_cycle - first.accept_cycle,
+               spacing);
+    end
+  endtask
+
+  // Full set, victim sector V with one sharer; a miss evicts V while a request for V follows
+  task automatic evict_under_request(int slice, int set_index);
+    longint start;
+    logic [42:0] victim_line;
+    peers.set_all_delays(3, 6, 2);
+    for (int w = 0; w < WAYS; w++) begin
+      if (w == 2) begin
+        void'(request(0, 5, CMD_RDS, address_at(slice, set_index, 200 + w, 1)));
+      end else begin
+        void'(request(0, w % 8, CMD_RDS, address_at(slice, set_index, 200 + w, 0)));
+        void'(request(0, (w + 3) % 8, CMD_RDS, address_at(slice, set_index, 200 + w, 0)));
+      end
+    end
+    wait_settled(400, "eviction set-up");
+    peers.set_delays(5, 30, 40, 2);
+    victim_line = address_at(slice, set_index, 202, 1);
+    start = core_cycle + 4;
+    void'(request(0, 1, CMD_RDS, address_at(slice, set_index, 300, 0), start));
+    void'(request(0, 3, CMD_RDO, victim_line, start + 2));
+    wait_settled(400, "eviction under request");
+    peers.set_all_delays(3, 6, 2);
+  endtask
+
+  // Full set; a forward for a line of the victim sector is in flight when the miss evicts it
+  task automatic victim_under_forward(int slice, int set_index);
+    longint start;
+    logic [42:0] forwarded_line = address_at(slice, set_index, 250, 2);
+    peers.set_all_delays(3, 6, 2);
+    for (int w = 0; w < WAYS; w++) begin
+      if (w == 1) begin
+        void'(request(0, 6, CMD_RDS, forwarded_line));
+      end else begin
+        void'(request(0, w % 8, CMD_RDS, address_at(slice, set_index, 250 + w, 0)));
+        void'(request(0, (w + 3) % 8, CMD_RDS, address_at(slice, set_index, 250 + w, 1)));
+        void'(request(0, (w + 5) % 8, CMD_RDS, address_at(slice, set_index, 250 + w, 1)));
+      end
+    end
+    wait_settled(400, "forward under a victim set-up");
+    peers.set_delays(6, 40, 40, 2);
+    start = core_cycle + 4;
+    void'(request(0, 2, CMD_RDS, forwarded_line, start));
+    void'(request(1, 7, CMD_RDS, address_at(slice, set_index, 350, 3), start + 8));
+    wait_settled(400, "victim under a forward");
+    peers.set_all_delays(3, 6, 2);
+  endtask
+
+  // Completions held back
+  task automatic test_backpressure();
+    logic [42:0] lines [4];
+    sf_transaction held;
+    peers.set_all_delays(2, 5, 1);
+
+    // four results without snoops on one channel while its completions are held (R3)
+    for (int s = 0; s < 4; s++) begin
+      lines[s] = address_at(s, 30 + s, 500 + s, 0);
+      void'(request(1, 0, CMD_RDS, lines[s]));
+    end
+    wait_settled(300, "back-pressure set-up");
+    fabric.random_working_set(4, 6);
+    fabric.channel[1].slices = '{0, 1, 2, 3};
+    fabric.channel[1].generate_requests = 1;
+    fabric.channel[1].idle_percent = 30;
+    fabric.cross_channel_exclusive = 1;
+    cpl_hold[0] = 1;
+    for (int s = 0; s < 4; s++) begin
+      void'(request(0, 1, CMD_RDS, lines[s] | 43'h80, core_cycle + 2));
+    end
+    for (int s = 0; s < 4; s++) begin
+      void'(request(0, 2, CMD_RDS, lines[s], core_cycle + 2));
+    end
+    for (int s = 0; s < 4; s++) begin
+      void'(request(0, 3, CMD_RDS, lines[s] | 43'h100, core_cycle + 2));
+    end
+    wait_core(60);
+    cpl_hold[0] = 0;
+    wait_core(100);
+    fabric.channel[1].generate_requests = 0;
+    wait_settled(600, "held completions");
+
+    // a second request for a line whose first completion is held (R2)
+    for (int k = 0; k < 6; k++) begin
+      logic [42:0] held_line = address_at(k % 4, 70 + k, 600 + k, 2);
+      int first_channel = k % 2;
+      int second_channel = k < 4 ? 1 - first_channel : first_channel;
+      cpl_hold[first_channel] = 1;
+      held = request(first_channel, 1, CMD_RDS, held_line, core_cycle + 2);
+      wait_core(20);
+      void'(request(second_channel, 2, k % 3 == 2 ? CMD_RDS : CMD_RDO, held_line, core_cycle + 2));
+      if (second_channel != first_channel) begin
+        wait_core(30);
+      end
+      wait_core(25);
+      cpl_hold[first_channel] = 0;
+      wait_settled(400, "second request behind a held completion");
+    end
+
+    // completions held long enough that both channels stop, then recover
+    fabric.channel[0].slices = '{0, 1, 2, 3};
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    fabric.channel[0].idle_percent = 0;
+    fabric.channel[1].idle_percent = 0;
+    wait_core(100);
+    begin
+      int stalled_before = both_stalled_cycles;
+      int accepted_before;
+      cpl_hold[0] = 1;
+      wait_core(150);
+      cpl_hold[0] = 0;
+      if (both_stalled_cycles == stalled_before) begin
+        bench_error("back-pressure: both request channels never stopped while channel 0 completions were held");
+      end
+      accepted_before = fabric.channel[0].accepted + fabric.channel[1].accepted;
+      wait_core(100);
+      if (fabric.channel[0].accepted + fabric.channel[1].accepted - accepted_before < 50) begin
+        bench_error("back-pressure: traffic did not resume after the completions were released");
+      end
+    end
+
+    // random back-pressure with traffic on both channels
+    fabric.channel[0].slices = '{0, 1, 2, 3};
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    fabric.channel[0].idle_percent = 20;
+    fabric.channel[1].idle_percent = 20;
+    cpl_ready_percent[0] = 30;
+    cpl_ready_percent[1] = 50;
+    wait_core(1500);
+    fabric.channel[0].generate_requests = 0;
+    fabric.channel[1].generate_requests = 0;
+    cpl_ready_percent[0] = 100;
+    cpl_ready_percent[1] = 100;
+    settle_and_audit("back-pressure", 1);
+  endtask
+
+  // A lock line owned in turn by GPUs on both channels (R4)
+  task automatic test_hot_line();
+    logic [42:0] hot = address_at(1, 77, 4242, 2);
+    peers.set_all_delays(2, 8, 1);
+    wait_limit = 200;
+    fabric.cross_channel_exclusive = 0;
+    fabric.fixed_line = line_of(hot);
+    fabric.percent_rds = 0;
+    fabric.percent_rdo = 100;
+    fabric.percent_evict = 0;
+    fabric.channel[0].gpus = '{0, 1};
+    fabric.channel[1].gpus = '{4, 5};
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    wait_core(1200);
+    fabric.channel[0].generate_requests = 0;
+    fabric.channel[1].generate_requests = 0;
+    wait_settled(600, "hot line");
+    $display("hot line: channel 0 completed %0d, channel 1 completed %0d, longest waits %0d and %0d cycles",
+             completed_per_channel[0], completed_per_channel[1], longest_wait[0], longest_wait[1]);
+    if (completed_per_channel[0] < 20 || completed_per_channel[1] < 20) begin
+      bench_error("hot line: a channel made too little progress");
+    end
+
+    // a hot line with shared reads mixed in
+    fabric.percent_rds = 40;
+    fabric.percent_rdo = 60;
+    fabric.channel[0].gpus = '{0, 1, 2};
+    fabric.channel[1].gpus = '{4, 5, 6};
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    wait_core(600);
+    fabric.channel[0].generate_requests = 0;
+    fabric.channel[1].generate_requests = 0;
+    fabric.fixed_line = -1;
+    wait_settled(600, "hot line, mixed");
+    $display("hot line: longest waits %0d and %0d cycles, %0d lookup orders followed at most", longest_wait[0],
+             longest_wait[1], scoreboard.most_hypotheses);
+    wait_limit = 0;
+    settle_and_audit("hot line", 1);
+  endtask
+
+  // Credits withheld, responses withheld, and slow peers
+  task automatic test_credits();
+    logic [42:0] lines [16];
+    logic [31:0] status;
+    longint start_cycle;
+    int start_accepted;
+    real rate;
+    peers.set_all_delays(2, 4, 1);
+
+    // peer 3 holds sixteen lines, then keeps its credits
+    for (int i = 0; i < 16; i++) begin
+      lines[i] = address_at(i % 4, 120 + i, 900 + i, i % 4);
+      void'(request(i % 2, 3, CMD_RDS, lines[i]));
+    end
+    wait_settled(400, "credit set-up");
+    wait_credits_home(100);
+    peers.peer[3].withhold_credits = 1;
+    for (int i = 0; i < 16; i++) begin
+      void'(request(i % 2, 4 + i % 3, i % 4 == 0 ? CMD_RDO : CMD_RDS, lines[i]));
+    end
+    wait_core(150);
+    if (peers.peer[3].credits != 0) begin
+      bench_error($sformatf("credits: peer 3 still has %0d credits with sixteen snoops waiting", peers.peer[3].credits));
+    end
+    ring_read(REG_STATUS, status);
+    $display("credits: STATUS 0x%08h with peer 3 out of credits", status);
+    if (status[0] != 1'b1 || status[12:8] == 5'd0) begin
+      bench_error($sformatf("credits: STATUS 0x%08h should show the initialization done and entries in use", status));
+    end
+    peers.peer[3].withhold_credits = 0;
+    wait_settled(600, "credits released");
+
+    // responses withheld: the peer is not idle
+    peers.peer[6].withhold_responses = 1;
+    void'(request(0, 6, CMD_RDS, address_at(3, 200, 77, 0)));
+    wait_settled(200, "response set-up");
+    void'(request(1, 2, CMD_RDO, address_at(3, 200, 77, 0)));
+    wait_core(40);
+    ring_read(REG_STATUS, status);
+    if (status[1] != 1'b0 || status[12:8] != 5'd1) begin
+      bench_error($sformatf("credits: STATUS 0x%08h should show one entry and a peer not idle", status));
+    end
+    peers.peer[6].withhold_responses = 0;
+    settle_and_audit("credits", 1);
+
+    // peers that answer after 12 cycles
+    fabric.scattered_working_set(1024);
+    fabric.channel[0].slices = '{0, 1};
+    fabric.channel[1].slices = '{2, 3};
+    fabric.channel[0].alternate = 1;
+    fabric.channel[1].alternate = 1;
+    fabric.cross_channel_exclusive = 0;
+    peers.set_all_delays(12, 12, 2);
+    fabric.percent_rds = 100;
+    fabric.percent_rdo = 0;
+    fabric.percent_evict = 0;
+    fabric.shared_target_percent = 0;
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    wait_core(1000);
+    fabric.percent_rds = 50;
+    fabric.percent_rdo = 25;
+    fabric.percent_evict = 25;
+    fabric.shared_target_percent = 75;
+    wait_core(500);
+    start_cycle = core_cycle;
+    start_accepted = fabric.channel[0].accepted + fabric.channel[1].accepted;
+    wait_core(2000);
+    rate = real'(fabric.channel[0].accepted + fabric.channel[1].accepted - start_accepted) /
+           real'(core_cycle - start_cycle);
+    fabric.channel[0].generate_requests = 0;
+    fabric.channel[1].generate_requests = 0;
+    $display("FIGURE requests_per_cycle_slow_peers %0.3f", rate);
+    settle_and_audit("slow peers", 1);
+  endtask
+
+  // Single- and double-bit errors injected through INJECT
+  task automatic test_ecc();
+    int slice = 2;
+    int set_index = 33;
+    sf_transaction first;
+    sf_transaction second;
+    longint start;
+    peers.set_all_delays(2, 4, 1);
+
+    // single- and double-bit errors in every slice
+    for (int s = 0; s < SLICES; s++) begin
+      arm_injection(s, 0, 9 + 13 * s, 0);
+      void'(request(0, 1, CMD_RDS, address_at(s, 20 + s, 3, 1)));
+      wait_settled(200, "single error in each slice");
+      void'(request(1, 2, CMD_RDS, address_at(s, 20 + s, 3, 2)));
+      wait_settled(200, "single error read in each slice");
+      arm_injection(s, 1, 2 + s, 60 - s);
+      void'(request(0, 4, CMD_RDO, address_at(s, 24 + s, 6, 0)));
+      wait_settled(200, "double error in each slice");
+      lose_entry(s, 24 + s, 6);
+      void'(request(1, 5, CMD_RDS, address_at(s, 24 + s, 6, 0)));
+      wait_settled(200, "double error read in each slice");
+      settle_and_audit("errors in each slice", 1);
+      ring_write(REG_ERROR_STATUS, 32'h3, 0);
+    end
+    check_registers("errors cleared");
+
+    // single-bit error in a written way, corrected on the next read
+    arm_injection(slice, 0, 5, 0);
+    void'(request(0, 1, CMD_RDS, address_at(slice, set_index, 11, 0)));
+    wait_settled(200, "single error write");
+    expect_register(REG_INJECT, model.read_register(REG_INJECT), "INJECT after the write");
+    void'(request(0, 2, CMD_RDS, address_at(slice, set_index, 11, 0)));
+    void'(request(0, 3, CMD_RDS, address_at(slice, set_index, 12, 1)));
+    wait_settled(200, "single error read");
+    settle_and_audit("single-bit error", 1);
+    ring_write(REG_ERROR_STATUS, 32'h1, 0);
+    check_registers("error status cleared");
+
+    // double-bit error in an updated way of a full set, chosen as the free way
+    set_index = 34;
+    for (int w = 0; w < WAYS; w++) begin
+      void'(request(0, w, CMD_RDS, address_at(slice, set_index, 40 + w, 0)));
+      void'(request(0, (w + 1) % 8, CMD_RDS, address_at(slice, set_index, 40 + w, 1)));
+    end
+    wait_settled(400, "double error set-up");
+    arm_injection(slice, 1, 3, 40);
+    void'(request(0, 2, CMD_RDS, address_at(slice, set_index, 45, 2)));
+    wait_settled(200, "double error write");
+    lose_entry(slice, set_index, 45);
+    void'(request(1, 7, CMD_RDS, address_at(slice, set_index, 60, 3)));
+    wait_settled(200, "double error victim");
+    void'(request(0, 4, CMD_RDO, address_at(slice, set_index, 45, 0)));
+    wait_settled(200, "lost sector requested again");
+    settle_and_audit("double-bit error", 1);
+    ring_write(REG_ERROR_STATUS, 32'h3, 0);
+    check_registers("both error bits cleared");
+
+    // single-bit error in the way hit by a bypassed lookup
+    set_index = 35;
+    void'(request(0, 1, CMD_RDS, address_at(slice, set_index, 70, 0)));
+    void'(request(0, 2, CMD_RDS, address_at(slice, set_index, 71, 0)));
+    wait_settled(200, "bypass error set-up");
+    arm_injection(slice, 0, 50, 0);
+    void'(request(0, 3, CMD_RDS, address_at(slice, set_index, 70, 0)));
+    wait_settled(200, "bypass error write");
+    start = core_cycle + 4;
+    first = request(0, 4, CMD_RDS, address_at(slice, set_index, 71, 0), start);
+    second = request(0, 5, CMD_RDS, address_at(slice, set_index, 70, 1), start + 2);
+    wait_settled(200, "bypassed lookup hits the corrupted way");
+    report_spacing(first, second, 2);
+    settle_and_audit("error in a bypassed lookup's hit way", 1);
+
+    // double-bit error in the write that a bypassed lookup takes fresh
+    set_index = 36;
+    void'(request(0, 1, CMD_RDS, address_at(slice, set_index, 80, 0)));
+    wait_settled(200, "fresh bypass set-up");
+    arm_injection(slice, 1, 7, 9);
+    start = core_cycle + 4;
+    first = request(0, 3, CMD_RDS, address_at(slice, set_index, 80, 0), start);
+    second = request(0, 6, CMD_RDS, address_at(slice, set_index, 80, 2), start + 2);
+    second.fresh = 1 << 0;
+    wait_settled(200, "bypassed lookup takes the fresh word");
+    report_spacing(first, second, 2);
+    void'(request(1, 7, CMD_RDS, address_at(slice, set_index, 80, 3)));
+    wait_settled(200, "read after the fresh write");
+    settle_and_audit("fresh bypass", 1);
+
+    // double-bit error in the way that would be the victim
+    set_index = 37;
+    for (int w = 0; w < WAYS; w++) begin
+      void'(request(0, w, CMD_RDS, address_at(slice, set_index, 90 + w, 0)));
+      if (w != 5) begin
+        void'(request(0, (w + 2) % 8, CMD_RDS, address_at(slice, set_index, 90 + w, 1)));
+      end
+    end
+    wait_settled(400, "victim error set-up");
+    arm_injection(slice, 1, 30, 31);
+    void'(request(0, 6, CMD_RDS, address_at(slice, set_index, 95, 2)));
+    wait_settled(200, "victim error write");
+    lose_entry(slice, set_index, 95);
+    void'(request(1, 3, CMD_RDS, address_at(slice, set_index, 99, 0)));
+    wait_settled(200, "victim error allocation");
+    settle_and_audit("double-bit error in the victim", 1);
+  endtask
+
+  task automatic arm_injection(int slice, bit double_bit, int bit_a, int bit_b);
+    logic [31:0] value = {16'd0, 2'(slice), 6'(bit_b), 6'(bit_a), double_bit, 1'b1};
+    ring_write(REG_INJECT, value, 0);
+    scoreboard.inject_armed[slice] = 1;
+    scoreboard.inject_kind[slice] = double_bit ? 2'd2 : 2'd1;
+  endtask
+
+  // an uncorrectable error loses the entry: its GPUs drop their copies
+  function automatic void lose_entry(int slice, int set_index, int tag);
+    for (int line = 0; line < 4; line++) begin
+      for (int gpu = 0; gpu < PEERS; gpu++) begin
+        peers.set_state(gpu, line_of(address_at(slice, set_index, tag, line)), 0);
+      end
+    end
+  endfunction
+
+  // Core reset alone in mid-traffic with slow peers (R7)
+  task automatic test_core_reset();
+    bit answered;
+    bit error;
+    logic [31:0] data;
+    longint ready_wait;
+    fabric.random_working_set(8, 6);
+    fabric.cross_channel_exclusive = 1;
+    peers.set_all_delays(300, 600, 50);
+    for (int p = 0; p < PEERS; p++) begin
+      peers.peer[p].credit_delay = 200 + 40 * p;
+    end
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    fabric.channel[0].idle_percent = 40;
+    fabric.channel[1].idle_percent = 40;
+    fabric.percent_rds = 60;
+    fabric.percent_rdo = 30;
+    fabric.percent_evict = 10;
+    wait_core(500);
+    $display("core reset: %0d snoops waiting at the peers, %0d requests outstanding", peers.snoops_waiting(),
+             scoreboard.outstanding());
+    @(posedge core_clk);
+    #(core_period_ns * 0.2);
+    core_rst_n = 1'b0;
+    wait_core(4);
+    ring_access(0, REG_ID, 32'd0, answered, error, data);
+    if (!answered || !error) begin
+      bench_error($sformatf("ring read during a core reset: answered %0d error %0d", answered, error));
+    end
+    wait_core(12);
+    @(posedge ring_clk);
+    #(0.3);
+    core_rst_n = 1'b1;
+    ring_access(0, REG_CONTROL, 32'd0, answered, error, data);
+    if (!answered || error || data != 32'd1) begin
+      bench_error($sformatf("core reset: ring read in the first ring cycle after the reset: answered %0d error %0d data 0x%08h",
+                            answered, error, data));
+    end
+    peers.set_all_delays(2, 6, 2);
+    wait_core(2);
+    ready_wait = 0;
+    while (awaiting_ready && ready_wait < 2000) begin
+      @(negedge core_clk);
+      ready_wait++;
+    end
+    $display("core reset: request ready again %0d cycles after the pin rose; first accepted request at cycle %0d",
+             first_ready_cycle - core_release_cycle, first_ready_cycle);
+    if (awaiting_ready) begin
+      bench_error("core reset: request ready never returned");
+    end
+    wait_core(600);
+    fabric.channel[0].generate_requests = 0;
+    fabric.channel[1].generate_requests = 0;
+    fabric.channel[0].idle_percent = 0;
+    fabric.channel[1].idle_percent = 0;
+    settle_and_audit("after the core reset", 1);
+  endtask
+
+  // Ring reset and core reset in the middle of a register access (R8)
+  task automatic test_ring_reset();
+    bit answered;
+    bit error;
+    logic [31:0] data;
+    int waited;
+    fabric.random_working_set(8, 6);
+    fabric.cross_channel_exclusive = 1;
+    peers.set_all_delays(2, 8, 2);
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    fabric.channel[0].idle_percent = 30;
+    fabric.channel[1].idle_percent = 30;
+    foreign_traffic = 1;
+    foreign_percent = 30;
+
+    // ring reset while the node performs a write of CONTROL
+    foreign_traffic = 0;
+    wait_ring(2);
+    start_and_wait_sampled(1, REG_CONTROL, 32'd0);
+    #(1.0);
+    ring_rst_n = 1'b0;
+    ring.access_interrupted = 1;
+    repeat (12) @(posedge ring_clk);
+    #(1.0);
+    ring_rst_n = 1'b1;
+    if (ring.access_state == 3) begin
+      bench_error("ring reset: the interrupted write was answered");
+    end
+
+    // an access sampled in the first ring cycle after the reset ends is performed
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    @(negedge ring_clk);
+    ring.start_access(0, REG_ID, 32'd0);
+    waited = 0;
+    while (ring.access_state != 3 && waited < 20) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    $display("ring reset: access in the first cycle after the reset answered %0d error %0d data 0x%08h",
+             ring.access_state == 3, ring.access_error, ring.access_data);
+    if (ring.access_state != 3 || ring.access_error || ring.access_data != ID_VALUE) begin
+      bench_error("ring reset: the access in the first ring cycle after the reset was not performed");
+    end
+    ring.access_state = 0;
+    foreign_traffic = 1;
+    ring_write(REG_CONTROL, 32'd1, 0);
+    wait_ring(40);
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after the ring reset");
+    wait_ring(40);
+    expect_register(REG_CONTROL, 32'd1, "CONTROL later after the ring reset");
+    fabric.channel[0].generate_requests = 0;
+    fabric.channel[1].generate_requests = 0;
+    foreign_traffic = 0;
+    settle_and_audit("ring reset", 1);
+
+    // core reset while the node performs a write of CONTROL
+    start_and_wait_sampled(1, REG_CONTROL, 32'd0);
+    #(0.3);
+    core_rst_n = 1'b0;
+    ring.access_interrupted = 1;
+    waited = 0;
+    while (ring.access_state != 3 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (ring.access_state != 3) begin
+      bench_error("core reset: the interrupted ring access was never answered");
+    end else if (!ring.access_error) begin
+      bench_error("core reset: the interrupted write was answered without error");
+    end
+    ring.access_state = 0;
+    wait_core(16);
+    @(posedge ring_clk);
+    #(0.3);
+    core_rst_n = 1'b1;
+    ring_access(0, REG_ID, 32'd0, answered, error, data, 30);
+    $display("core reset: ring access right after the reset answered %0d error %0d data 0x%08h", answered, error, data);
+    if (!answered || error || data != ID_VALUE) begin
+      bench_error("core reset: the ring access in the first ring cycle after the reset was not performed");
+    end
+    wait_core(400);
+    expect_register(REG_CONTROL, 32'd1, "CONTROL after the core reset");
+    wait_ring(40);
+    expect_register(REG_CONTROL, 32'd1, "CONTROL later after the core reset");
+    void'(request(0, 1, CMD_RDS, address_at(0, 9, 9, 0)));
+    void'(request(1, 2, CMD_RDS, address_at(1, 9, 9, 0)));
+    settle_and_audit("core reset during a ring access", 1);
+  endtask
+
+  // Every register through the ring
+  task automatic test_registers();
+    logic [31:0] data;
+    bit answered;
+    bit error;
+    logic [7:0] unmapped [6] = '{8'h06, 8'h07, 8'h0F, 8'h10, 8'h80, 8'hFF};
+    logic [7:0] read_only [10] = '{REG_ID, REG_STATUS, REG_ERROR_LOG, REG_COUNT_REQUESTS, REG_COUNT_SNOOPS,
+                                   REG_COUNT_HITS, REG_COUNT_MISSES, REG_COUNT_CORRECTED, REG_COUNT_UNCORRECTABLE,
+                                   REG_COUNT_BACK_INVALIDATIONS};
+    peers.set_all_delays(2, 5, 1);
+
+    // reset values
+    check_registers("reset values");
+
+    // read-only and unmapped
+    foreach (read_only[i]) begin
+      ring_write(read_only[i], 32'hFFFF_FFFF, 1);
+    end
+    foreach (unmapped[i]) begin
+      ring_access(0, unmapped[i], 32'd0, answered, error, data);
+      if (!answered || !error) begin
+        bench_error($sformatf("read of unmapped register 0x%02h: answered %0d error %0d", unmapped[i], answered, error));
+      end
+      ring_write(unmapped[i], 32'h1234_5678, 1);
+    end
+    check_registers("after refused writes");
+
+    // read-write registers, unlisted bits read 0
+    ring_write(REG_CONTROL, 32'hFFFF_FFFE, 0);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL");
+    ring_write(REG_CONTROL, 32'hFFFF_FFFF, 0);
+    expect_register(REG_CONTROL, 32'h1, "CONTROL");
+    ring_write(REG_INJECT, 32'hFFFF_FFFE, 0);
+    expect_register(REG_INJECT, 32'h0000_FFFE, "INJECT");
+    ring_write(REG_ERROR_STATUS, 32'hFFFF_FFFC, 0);
+    expect_register(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS");
+    ring_write(REG_INJECT, 32'h0000_A5AA, 0);
+    expect_register(REG_INJECT, 32'h0000_A5AA, "INJECT");
+    ring_write(REG_INJECT, 32'h0000_5A54, 0);
+    expect_register(REG_INJECT, 32'h0000_5A54, "INJECT");
+    ring_write(REG_INJECT, 32'h0, 0);
+    ring_write(REG_ERROR_STATUS, 32'h3, 0);
+    expect_register(REG_ERROR_STATUS, 32'h0, "ERROR_STATUS");
+
+    // ingress enable
+    ring_write(REG_CONTROL, 32'h0, 0);
+    expect_register(REG_CONTROL, 32'h0, "CONTROL");
+    void'(request(0, 1, CMD_RDS, address_at(0, 3, 3, 0)));
+    void'(request(1, 2, CMD_RDS, address_at(1, 3, 3, 0)));
+    wait_core(100);
+    if (scoreboard.serial_counter != 0 || !fabric.channel[0].valid || !fabric.channel[1].valid) begin
+      bench_error("a request was accepted with ingress disabled");
+    end
+    ring_write(REG_CONTROL, 32'h1, 0);
+    wait_settled(200, "ingress enabled again");
+
+    // other nodes' messages and responses pass through
+    foreign_traffic = 1;
+    foreign_percent = 100;
+    wait_ring(60);
+    foreign_traffic = 0;
+    wait_ring(4);
+    if (ring.passed < 50) begin
+      bench_error($sformatf("only %0d foreign messages passed through", ring.passed));
+    end
+
+    // a request while the node is busy is refused at once and never performed
+    @(negedge ring_clk);
+    ring.start_access(0, REG_ID, 32'd0);
+    ring.send_raw(ring_word(RING_NODE, 0, 1, 0, REG_CONTROL, 32'd0));
+    begin
+      int waited = 0;
+      while (ring.access_state != 3 && waited < 80) begin
+        @(negedge ring_clk);
+        waited++;
+      end
+    end
+    if (ring.access_state != 3 || ring.access_error || ring.access_data != ID_VALUE) begin
+      bench_error("the first of two back-to-back ring requests was not answered correctly");
+    end
+    if (ring.busy_answers != 1) begin
+      bench_error("the second of two back-to-back ring requests was not refused at once");
+    end
+    ring.access_state = 0;
+    wait_ring(20);
+    expect_register(REG_CONTROL, 32'h1, "CONTROL after a refused write");
+
+    // a response waits while the ring is full, then takes the first free slot
+    @(negedge ring_clk);
+    ring.start_access(0, REG_ID, 32'd0);
+    foreign_traffic = 1;
+    foreign_percent = 100;
+    wait_ring(30);
+    if (ring.access_state == 3) begin
+      bench_error("a ring response was inserted while every slot was taken");
+    end
+    foreign_traffic = 0;
+    wait_ring(30);
+    if (ring.access_state != 3 || ring.access_error || ring.access_data != ID_VALUE) begin
+      bench_error("ring read behind a full ring failed");
+    end
+    ring.access_state = 0;
+
+    // a write to INJECT while armed is refused; the next write of the slice clears arm
+    arm_injection(3, 0, 17, 0);
+    ring_write(REG_INJECT, 32'h0000_0000, 1);
+    expect_model_register(REG_INJECT, "INJECT while armed");
+    void'(request(0, 4, CMD_RDS, address_at(3, 5, 5, 0)));
+    wait_settled(200, "injection through a request");
+    expect_model_register(REG_INJECT, "INJECT after the armed write");
+
+    // counters after traffic
+    fabric.random_working_set(4, 10);
+    fabric.cross_channel_exclusive = 1;
+    fabric.percent_rds = 45;
+    fabric.percent_rdo = 25;
+    fabric.percent_evict = 25;
+    fabric.channel[0].generate_requests = 1;
+    fabric.channel[1].generate_requests = 1;
+    wait_core(800);
+    fabric.channel[0].generate_requests = 0;
+    fabric.channel[1].generate_requests = 0;
+    settle_and_audit("counters", 1);
+  endtask
+
+  // Constrained-random traffic
+  task automatic test_random();
+    fabric.random_working_set(3, 12);
+    fabric.cross_channel_exclusive = seed % 2 == 1;
+    fabric.cross_channel_single = seed % 2 == 0;
+    fabric.percent_rds = 40;
+    fabric.percent_rdo = 25;
+    fabric.percent_evict = 30;
+    for (int c = 0; c < 2; c++) begin
+      fabric.channel[c].generate_requests = 1;
+      fabric.channel[c].idle_percent = 10;
+      cpl_ready_percent[c] = 70;
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      for (int p = 0; p < PEERS; p++) begin
+        int low = 1 + random.below(10);
+        peers.set_delays(p, low, low + random.below(20), 1 + random.below(10));
+        peers.peer[p].withhold_credits = random.chance(10);
+      end
+      cpl_ready_percent[phase % 2] = 40 + random.below(61);
+      wait_core(400);
+    end
+    for (int p = 0; p < PEERS; p++) begin
+      peers.peer[p].withhold_credits = 0;
+    end
+    for (int c = 0; c < 2; c++) begin
+      fabric.channel[c].generate_requests = 0;
+      cpl_ready_percent[c] = 100;
+    end
+    settle_and_audit("random", 1);
+    $display("random: %0d requests, %0d snoops, at most %0d lookup orders followed", scoreboard.serial_counter,
+             scoreboard.snoops_seen, scoreboard.most_hypotheses);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run
+
+  initial begin
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+    end
+    random = new(longint'(seed));
+    peer_random = new(longint'(seed) + 77);
+    model = new();
+    scoreboard = new(model);
+    peers = new(peer_random, scoreboard);
+    fabric = new(random, scoreboard, peers);
+    ring = new(RING_NODE);
+    ring.trace = $test$plusargs("ring_trace");
+    objects_ready = 1;
+    $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
+    run_test();
+  end
+
+  // clocks: the ring clock runs at 10 ns with an odd phase to the core clock
+  initial begin
+    #(0.01);
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(3.37);
+    forever begin
+      #(5.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  task automatic run_test();
+    power_on();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "same_line_sets": test_same_line_sets();
+      "backpressure": test_backpressure();
+      "hot_line": test_hot_line();
+      "credits": test_credits();
+      "ecc": test_ecc();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "random": test_random();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    scoreboard.report_unsettled(core_cycle);
+    $display("FIGURE cycles %0d", core_cycle);
+    $display("%0d requests, %0d snoops, %0d completions, %0d errors", scoreboard.serial_counter, scoreboard.snoops_seen,
+             scoreboard.completions_seen, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
