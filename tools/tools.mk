@@ -34,3 +34,6 @@ slice_view = VIEW_NETLIST=$(1) VIEW_SDC=$(2) VIEW_LIB=$(3) $(PNR_RUN) -log $(3:.
 # Equivalence of a slice netlist with the RTL
 # Arguments: netlist, stages folder of its synthesis, work folder, sources.
 equiv_slice = tools/equiv_slice.sh $(1) $(2) $(3) $(4)
+
+# Stage log check: a constraint that matches nothing stops the flow
+STAGE_LOG_CHECK := tools/check_stage_log.sh
