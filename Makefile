@@ -1,6 +1,7 @@
 # Snoop-filter agent: synthesis of both levels, project checks, and the stages that flow/ and model/ add
 
 THREADS := 4
+SIGNOFF_CORES := 8
 BUILD := build
 SLICE_BUILD := $(BUILD)/sf_slice
 TOP_BUILD := $(BUILD)/sf_agent
@@ -38,15 +39,38 @@ CI_STEPS := test-checks synth-slice synth-top equiv-slice
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci synth-slice synth-top slice-view equiv-slice check-macros test-checks clean FORCE
+.PHONY: all ci synth-slice synth-top slice-view equiv-slice check-macros test-checks clean FORCE \
+	signoff-function-slice signoff-function-top
 
 -include flow/flow.mk model/model.mk
 
+# Sign-off groups that need only the sources
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
+CI_STEPS += signoff-function-slice signoff-function-top
+
+signoff-function-slice:
+	signoff run signoff/sf_slice.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sf_slice.function
+
+signoff-function-top:
+	signoff run signoff/sf_agent.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sf_agent.function
+
 all: synth-slice synth-top
 
+# Every CI step runs, and the summary line counts them; any failed step fails CI.
 ci:
-	$(MAKE) $(CI_STEPS)
-	$(MAKE) check-macros
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS) check-macros; do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+			failures="$$failures $$step"; \
+		fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # Content stamps
 # A stage depends on a stamp that holds the sha256 of its input files and the version of its tool. The

@@ -61,11 +61,12 @@ $(SLICE_BUILD)/4_scan.odb: $(SLICE_BUILD)/4_scan.stamp
 
 # Global placement, scan chains, repair and detailed placement
 $(SLICE_BUILD)/5_place.stamp: $(SLICE_BUILD)/4_scan.odb FORCE
-	$(call content_stamp,$< $(SLICE_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
+	$(call content_stamp,$< $(SLICE_COMMON) flow/place.tcl flow/checks.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
 
 $(SLICE_BUILD)/5_1_gpl.odb $(SLICE_BUILD)/5_2_stitched.odb $(SLICE_BUILD)/5_3_place.odb $(SLICE_BUILD)/5_3_place.def \
 		$(SLICE_BUILD)/5_3_place.v &: $(SLICE_BUILD)/5_place.stamp
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/5_place.log flow/place.tcl
+	$(STAGE_LOG_CHECK) $(SLICE_BUILD)/logs/5_place.log
 
 # Abstract LEF
 $(SLICE_VIEW_DIR)/abstract.stamp: $(SLICE_BUILD)/5_3_place.odb FORCE
@@ -121,3 +122,17 @@ test-check-floorplan:
 	$(call floorplan_rejects,sf_agent,tests/cases/check_floorplan_bad_agent.def,$(SLICE_LEF_OPTIONS),keep-out|pin sides|routing layers: beyond the limits: signal M8)
 
 include flow/sf_agent/agent.mk
+
+# Stage checks must stop a damaged database and a log with an unmatched constraint
+.PHONY: test-check-stage
+CI_STEPS += test-check-stage
+
+test-check-stage: $(SLICE_BUILD)/5_3_place.odb
+	PLACED_DB=$(SLICE_BUILD)/5_3_place.odb $(PNR) -exit -threads $(THREADS) \
+		tests/cases/stage_checks_bad.tcl > $(BUILD)/test_check_stage.log 2>&1; \
+	status=$$?; grep -E "^(check_|PASS|FAIL)" $(BUILD)/test_check_stage.log; [ $$status -eq 0 ]
+	if $(STAGE_LOG_CHECK) tests/cases/stage_log/unmatched_port.log; then \
+		echo "FAIL: the log check passed an unmatched constraint"; exit 1; \
+	else \
+		echo "PASS: the log check stops an unmatched constraint"; \
+	fi

@@ -2,6 +2,7 @@
 # Ends with a timing report at the slow corner from placement parasitics, and a DEF of the placed database for sign-off.
 
 source flow/common.tcl
+source flow/checks.tcl
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 load_stage [file join $build_dir 4_scan.odb] $sdc_file
@@ -38,6 +39,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 global_connect
+check_macros
+check_supplies
 write_db [file join $build_dir 5_3_place.odb]
 write_def [file join $build_dir 5_3_place.def]
 write_verilog -remove_cells [list $tap_master] [file join $build_dir 5_3_place.v]

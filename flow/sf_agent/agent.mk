@@ -47,11 +47,12 @@ $(TOP_BUILD)/4_scan.odb: $(TOP_BUILD)/4_scan.stamp
 
 # Global placement, scan chains, repair and detailed placement
 $(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.odb FORCE
-	$(call content_stamp,$< $(TOP_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
+	$(call content_stamp,$< $(TOP_COMMON) flow/place.tcl flow/checks.tcl flow/scan_stitch.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/5_1_gpl.odb $(TOP_BUILD)/5_2_stitched.odb $(TOP_BUILD)/5_3_place.odb $(TOP_BUILD)/5_3_place.def \
 		$(TOP_BUILD)/5_3_place.v &: $(TOP_BUILD)/5_place.stamp
 	$(TOP_STAGE) -log $(TOP_BUILD)/logs/5_place.log flow/place.tcl
+	$(STAGE_LOG_CHECK) $(TOP_BUILD)/logs/5_place.log
 
 # IR drop estimate of the placed top
 sf_agent-ir: $(TOP_BUILD)/5_3_place.odb $(TOP_COMMON) flow/sf_agent/ir.tcl
