@@ -62,7 +62,8 @@ models are run by ``make model``.
        the reserved repeater stage. All four slices also read on the same edges.
      - serious
      - A slice reads on the first edge not taken by a write. The bypass covers
-       read spacings of 2, 3 and 4, and edge *r*\ +5 is the write.
+       read spacings of 2, 3 and 4, and edge *r*\ +5 is the write. The slot rule
+       was changed again by R10.
      - ``latency`` on both edge parities, pipeline model
    * - R6
      - With every request holding an entry from admission, the workload needed 24
@@ -108,3 +109,65 @@ view), the slice and top areas, the passages beside the keep-out and the IR
 split. Their hand estimates put check and correct near 0.7 ns, and compare with
 victim choice and the top's first cycle near 1.0 ns at SS. These paths are
 watched from the first placement.
+
+
+Later findings
+==============
+
+Four later findings changed the architecture after the RTL and layout work had
+begun. They came from simulation, the Murphi models and placement. R10 was seen
+in a simulation of the slice, R12 in the placement of the top and R13 in the
+message model. Each changed design was checked again against the
+requirements in the same way, by working the failing case and the budgets through
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The read-slot rule of R5 (first edge not taken by a write, reads at least
+       two edges apart) falls into every third edge under one lookup every two
+       cycles. Lookups taken at 6, 9, 11 and 13 read at 7, 10, 13 and 16, and a
+       simulation had 49 lookups waiting after 300 edges.
+     - serious
+     - A read is never 1, 3 or 5 edges after an earlier read, so reads within six
+       edges share one parity and a lookup waits at most one edge. The bypass
+       then covers spacings of 2 and 4.
+     - ``workload`` (1.995 per cycle), pipeline model
+   * - R11
+     - Each of the four result-queue heads was matched against all 24 entries,
+       although a line only ever matches entries made by its own slice, so three
+       quarters of those comparators could never fire, in the top's busiest
+       cycle. With a line entry's payload in either macro, both channels'
+       completions could need one macro's single read port in the same cycle.
+     - minor
+     - Four lanes of six entries, each slice allocating and matching only in its
+       own lane, and one payload macro per completion channel. The cost is at
+       most six snooping transactions per slice, which the 12-cycle-peer run
+       feels (1.917 per cycle, no bound).
+     - ``workload``, 12-cycle peers in ``credits``, ``backpressure``
+   * - R12
+     - With the slices blocking M1 to M6 and the keep-out M1 to M7, about 1,500
+       east-west nets of the spine cross the keep-out's column. With a 45 um
+       spine, global routing failed with 1,460 nets across x = 224 um against
+       1,211 tracks and a hot spot at 829% (r03). At 50 um it was still
+       congested.
+     - serious
+     - The spine is 60 um high. 55 um routed, and 60 um keeps a margin for the
+       routed design.
+     - global route of the placed top (r03, r04)
+   * - R13
+     - A GPU that holds a line shared sends RDO. An older transaction's
+       INVALIDATE to that GPU is held by the hold rule, while the RDO waits at
+       ingress for that older entry to retire, so neither moves.
+     - serious
+     - The fabric rules of the interface: one request per line per GPU at a
+       time, reads only for lines the GPU does not hold, lines dropped only by
+       EVICT, and the hold rule only while a read is outstanding.
+     - message model

@@ -13,22 +13,27 @@ the Snoop-filter agent interface.
 Hand-off views
 ==============
 
-The Makefile builds every view from a clean checkout of the repository.
+The views below are what chip integration receives once the block is routed.
+Routing has not been run yet, so for now the views come from the placed
+databases, and figures in them rest on wire estimates from placement.
 
 .. table:: Views of ``sf_agent``
 
-   ===============  =====================================================================
-   View             Content
-   ===============  =====================================================================
-   GDS              merged layout of the top with the four slices and all 34 macros
-   LEF              abstract of the top: size, pins, routing obstructions on M1 to M7
-                    and the keep-out, supply pins on M9
-   Liberty          timing model of the top at SS (0.63 V, 100 C), TT and FF, one file
-                    per corner
-   netlist          Verilog of the routed top and slice, scan chains included
-   SPEF             parasitics of the routed top and of the slice, per corner
-   SDC              one file per mode, ``func`` and ``shift``
-   ===============  =====================================================================
+   ===============  =====================================================  ==============================
+   View             Content                                                Now
+   ===============  =====================================================  ==============================
+   GDS              merged layout of the top with the four slices and      not built, needs routing
+                    all 34 macros
+   LEF              abstract of the top: size, pins, routing               slice abstract only, from the
+                    obstructions on M1 to M7 and the keep-out, supply      placed slice
+                    pins on M9
+   Liberty          timing model at SS (0.63 V, 100 C), TT and FF, one     slice at SS, TT and FF, from
+                    file per corner                                        the placed slice
+   netlist          Verilog of the top and the slice, scan chains          placed netlists of both levels
+                    included
+   SPEF             parasitics of the top and of the slice, per corner     not built, needs routing
+   SDC              one file per mode, ``func`` and ``shift``, per level   written for both levels
+   ===============  =====================================================  ==============================
 
 Each Liberty file is written in a session with one corner loaded, from an SDC
 without driving cells on the clock ports, so that the fast view carries the fast
@@ -43,8 +48,8 @@ The withdrawn 256x128 shape appears in no view.
 Die and pins
 ============
 
-The die is a rectangle of about 395 x 225 um, with the final size given by the
-floorplan from the slice abstract. The block routes signals on M1 to M7 and
+The die is 359.69 x 233.01 um, derived by the floorplan from the slice abstract
+(r03, in the run table in ``runs/``). The block routes signals on M1 to M7 and
 carries its power mesh on M8 and M9.
 
 .. table:: Pin placement
@@ -52,11 +57,11 @@ carries its power mesh on M8 and M9.
    ======  ===========================================  ==========================================
    Edge    Ports                                        Placement
    ======  ===========================================  ==========================================
-   west    ``req0_*``, ``req1_*``, ``cpl0_*``,          beside the spine, the north 45 um of the
-           ``cpl1_*``                                   edge
+   west    ``req0_*``, ``req1_*``, ``cpl0_*``,          beside the spine, the north 56 um of the
+           ``cpl1_*``                                   edge, on M4
    east    ``snp0_*`` to ``snp7_*``, ``rsp0_*`` to      beside the spine, peer 0 northmost, every
            ``rsp7_*``                                   second M4 and M6 track
-   north   ring, ``ring_id``, test, clocks, resets      west of the keep-out
+   north   ring, ``ring_id``, test, clocks, resets      west of the keep-out, on M5
    ======  ===========================================  ==========================================
 
 The east edge should face the peer ports' wiring in peer order. Each peer's
@@ -66,7 +71,8 @@ Keep-out
 --------
 
 A 25 x 25 um area holds the switch's process and thermal monitor. Its west edge
-is at 60% of the die width and its north edge 8 um below the die's north edge.
+is at 60% of the die width and its north edge 8 um below the die's north edge,
+so it spans x = 215.82 to 240.82 um and y = 200.01 to 225.01 um.
 The block places no cells there and routes nothing on M1 to M7 over it. The
 block's M8 and M9 mesh passes over it. Connections to the monitor are the chip's,
 on M8 and above, and any opening they need in the mesh is agreed with the block.
@@ -112,7 +118,8 @@ without a relation to the clocks. The block asserts them at once and releases
 them through its own synchronizers. Each may be asserted alone while the other
 domain runs, with the effects given in the Snoop-filter agent interface, section
 Resets. At power-on both must be low together for at least 8 ring cycles with
-both clocks running, because only that clears the peer credit counts.
+both clocks running, because only that clears the peer credit counts. The block
+itself needs an overlap of 3 cycles of each clock to recognize power-on.
 
 
 Power
@@ -128,7 +135,9 @@ The static drop allowed inside the block is 3% of the supply per rail, 2.0% in
 the top from the bumps to the slice pins and 1.0% inside each slice. The drop
 above the bumps is the chip's. The analysis counts 2.2 mW for each of the 32 way
 macros and 0.9 mW for each of the two payload macros, 72.2 mW in all, with the
-cells' power from the testbench's workload.
+cells' power from the testbench's workload. So far only an estimate on the placed
+top exists, 1.56% on VDD and 1.74% on VSS with 40 mW assumed per slice and
+default activity (r04).
 
 
 Test
@@ -138,13 +147,13 @@ The block has full scan with 24 chains.
 
 .. table:: Scan chains
 
-   ============  ==============================  ============
-   Chains        Flops                           Clock
-   ============  ==============================  ============
-   0 to 15       slice k has chains 4k to 4k+3   ``core_clk``
-   16 to 22      top                             ``core_clk``
-   23            top, ring node                  ``ring_clk``
-   ============  ==============================  ============
+   ============  ==============================  ============  ===================
+   Chains        Flops                           Clock         Length as placed
+   ============  ==============================  ============  ===================
+   0 to 15       slice k has chains 4k to 4k+3   ``core_clk``  515 to 516 (r02)
+   16 to 22      top                             ``core_clk``  about 1,005 (r04)
+   23            top, ring node                  ``ring_clk``  130 (r04)
+   ============  ==============================  ============  ===================
 
 Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. No chain mixes clocks,
 so chain 23 shifts on ``ring_clk`` and the others on ``core_clk``, both at

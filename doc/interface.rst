@@ -146,7 +146,9 @@ pulse on ``snpP_credit`` returns one credit.
 
 Responses have no ready either, because every response has its entry waiting for
 it. ``rspP_valid`` is high for one cycle per response. A peer may send a
-response and return a credit in the same cycle.
+response and return a credit in the same cycle. A response whose entry is not
+waiting for that peer is counted against the peer's outstanding snoops and
+otherwise dropped.
 
 
 Transactions
@@ -276,26 +278,29 @@ arrives during that time belongs to an old snoop and is counted and dropped. A
 response never reaches an entry allocated after the reset. A ring reset has no
 effect on responses.
 
-Two results allocating entries in one cycle
--------------------------------------------
+Two results in one cycle
+------------------------
 
 Results of different slices never share a line or a sector, so their order does
 not matter for coherence. Each slice allocates from its own six entries (6s to
-6s+5 for slice s), so results of different slices never compete for an entry. At
-most one result per channel is handled in a cycle, and the results of one
-channel's slices take turns in round robin. A result whose slice has no free
-entry waits in its result queue until one of that slice's entries retires. The
-entry index within the slice's six is any free one, and a testbench must not
-predict it.
+6s+5 for slice s), so results of different slices never compete for an entry.
+In one cycle each channel takes at most one result that allocates an entry, and
+may take one more result that only completes. The results of one channel's
+slices take turns in round robin, results that take an entry first. Two results
+of one slice are never taken in the same cycle, so the results of one slice stay
+in order. A result whose slice has no free entry waits in its result queue until
+one of that slice's entries retires. A slice therefore has at most six
+transactions with snoops in flight. The entry index within the slice's six is
+any free one, and a testbench must not predict it.
 
 Credits at zero
 ---------------
 
 While P's credit count is zero, snoops to P wait in P's queue in the order they
-were made, and snoops to other peers go on. When P's queue is full, a result
-that has a snoop for P waits at the head of its slice's result queue, that slice
-then stops taking lookups, and the channels stop once their heads need that
-slice. Nothing is lost. Each returned credit lets one waiting snoop go, in order.
+were made, and snoops to other peers go on. When P's queue has fewer than two
+free places, a result that has a snoop for P waits at the head of its slice's
+result queue, that slice then stops taking lookups, and the channels stop once
+their heads need that slice. Nothing is lost. Each returned credit lets one waiting snoop go, in order.
 
 Completions held
 ----------------
@@ -307,8 +312,10 @@ results behind them, and line entries whose completion cannot be queued keep
 their entries. Requests then wait and both ``reqC_ready`` fall. Nothing is lost,
 and traffic resumes when ``cplC_ready`` rises. Completions of one channel leave
 in the order they were queued. A later request for a line completes after an
-earlier one for the same line on the same channel. Completions on different
-channels have no order between them.
+earlier one for the same line on the same channel. Two completions that enter
+one channel's queue in the same cycle come from different slices, so from
+different sectors, and their order is free. Completions on different channels
+have no order between them.
 
 
 Requirements on the fabric and the peers
@@ -378,8 +385,9 @@ request is not performed.
 
 The error bit is also set, with the access not performed, for an unmapped
 address, a write to a read-only register, a write to INJECT while its arm bit is
-1, and an access that reaches the core domain while it is in reset. An error
-response carries the request's data unchanged.
+1, and an access that reaches the core domain while it is in reset. Every error
+response, the busy answer included, carries the request's data field
+unchanged.
 
 Register accesses cross to ``core_clk`` over a request toggle and an acknowledge
 toggle, each through a two-flop synchronizer, with the address and data held
@@ -476,20 +484,41 @@ the same cycle, the lower slice is logged. A core reset clears the log.
    [15:14]  slice           slice to arm
    =======  ==============  ==================================================
 
-A write with arm 1 arms the selected slice. The next entry write of that slice
-stores its codeword with bit a (and bit b when double) inverted, and arm then
-reads 0. A lookup writes its entry unless it is an EVICT that misses or a
-reserved command. Equal bits a and b with double set cancel, so no error is
-stored. A write to INJECT while arm reads 1 is answered with the error bit and
-changes nothing.
+A write with arm 1 sends a one-cycle pulse to the selected slice at the core
+edge at which the write is performed. The injection applies from the edge after
+the pulse. The first entry write of that slice from then on stores its codeword
+with bit a (and bit b when double) inverted, and arm then reads 0. A lookup
+writes its entry unless it is an EVICT that misses or a reserved command. Equal
+bits a and b invert one bit. A write with arm 0 stores the other fields and arms
+nothing. A write to INJECT while arm reads 1 is answered with the error bit and
+changes nothing. Lookups already in the slice when the pulse arrives may or may
+not take the error, so a test arms a slice that is idle and then sends its
+lookups.
 
-The counters are 32 bits wide and wrap. COUNT_REQUESTS counts requests taken on
-either channel, two in a cycle when both channels transfer. COUNT_SNOOPS counts
-snoops sent to all peers. COUNT_HITS and COUNT_MISSES count lookup results, so
-their sum equals COUNT_REQUESTS once the agent is idle. COUNT_CORRECTED and
-COUNT_UNCORRECTABLE count lookups with a corrected and with a double-bit error.
-COUNT_BACK_INVALIDATIONS counts victims with live sharers, one for each
-back-invalidation entry.
+.. table:: Counters
+
+   ============================  ==================================================
+   Counter                       Counts
+   ============================  ==================================================
+   COUNT_REQUESTS                transfers at either request port, two in a cycle
+                                 when both channels transfer
+   COUNT_SNOOPS                  ``snpP_valid`` pulses of all peers
+   COUNT_HITS                    lookup results that hit, EVICT and reserved
+                                 commands included
+   COUNT_MISSES                  lookup results that miss, EVICT and reserved
+                                 commands included
+   COUNT_CORRECTED               lookups with at least one corrected way
+   COUNT_UNCORRECTABLE           lookups with at least one uncorrectable way
+   COUNT_BACK_INVALIDATIONS      back-invalidation entries allocated, one for each
+                                 victim with live sharers
+   ============================  ==================================================
+
+The counters are 32 bits wide, wrap, and are cleared by a core reset. A counter
+includes an event two core edges after the start of the cycle in which the event
+is signalled. For example, a request transferred at edge *e* (valid and ready
+high in the cycle that ends at *e*) is counted from edge *e*\ +1, and so is a
+snoop that the peer samples at edge *e*. COUNT_HITS and COUNT_MISSES together
+equal COUNT_REQUESTS once the agent is idle.
 
 
 Resets
@@ -532,9 +561,10 @@ reset ends are performed normally, including during the sweep.
 Ring reset alone
 ----------------
 
-While ``ring_rst_n`` is low, ``ring_out_valid`` is low and ``ring_in`` is
-ignored, so messages that reach the node then are lost. The reset clears the ring
-node's output register, its response and its record of any access. Core traffic
+While ``ring_rst_n`` is low, ``ring_in`` is ignored, and ``ring_out_valid`` is
+low from the first ``ring_clk`` edge after the pin falls, so messages that reach
+the node then are lost. The reset clears the ring node's output register, its
+pending response and its waiting state, but not its request toggle. Core traffic
 and the registers are not affected.
 
 An access that is in flight between the domains when the ring reset falls is
@@ -547,9 +577,9 @@ after a shorter pulse can therefore answer the first request with the busy
 error. After a reset of at least 4 ring cycles, a request sampled in the first
 ring cycle after the reset ends is performed.
 
-An access in flight when a core reset falls ends with the error bit set. It may
-have been performed just before the reset, and it is never performed after it.
-The core side, while in reset, takes the ring side's synchronized request toggle
+An access that the core domain has not yet performed when a core reset falls
+ends with the error bit set and is never performed after the reset. One that the
+core domain performed just before the reset is answered normally. The core side, while in reset, takes the ring side's synchronized request toggle
 as its acknowledge toggle, so that neither a request edge is lost nor one made up,
 and its response register holds the error bit.
 
@@ -557,8 +587,10 @@ Both resets together
 --------------------
 
 Power-on holds both resets low together for at least 8 ring cycles, with both
-clocks running. This clears everything above, sets every peer's credit count to 4
-and its outstanding-snoop count to 0, and clears both handshake toggles.
+clocks running. The agent needs an overlap of at least 3 cycles of each clock to
+recognize power-on, so the 8 ring cycles leave a margin. Power-on clears
+everything above, sets every peer's credit count to 4 and its outstanding-snoop
+count to 0, and clears both handshake toggles.
 
 
 Test ports

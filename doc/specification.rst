@@ -16,10 +16,13 @@ memory and its lookup pipeline and is placed four times as ``u_slice0`` to
 ``u_slice3``. The top (``sf_agent``) holds the request ingress, the pending
 table, snoop issue, response counting, completions and the register ring node.
 The target is ASAP7 at 800 MHz (``core_clk``, 1.25 ns) at the slow corner, with
-about 105,000 placed cells and 34 macros.
+34 macros. The requirements asked for about 105,000 placed cells, and the design
+as built has about 58,000 before scan and repair (section Size).
 
 The ports, words and registers are specified in the Snoop-filter agent interface.
 This document covers what happens inside, and derives the sizes and margins.
+Measured figures name the run that produced them. The runs are listed in the
+run table in ``runs/``, with a record of each.
 
 
 Operation
@@ -61,22 +64,15 @@ its tag and, for each of its four lines, an 8-bit presence vector in which bit
 The all-zero word is a valid codeword, so the initialization sweep writes zeros.
 
 A lookup reads the set in every way, corrects and checks each word, compares the
-tags and then updates the entry that hit, or allocates one on a miss. Three
-commands are used: shared read (RDS), ownership read (RDO) and eviction (EVICT,
-a clean drop of one line by its holder). Their effect on the filter, the snoops
-they cause and their completion status are listed in the Snoop-filter agent
+tags and then updates the entry that hit, or allocates one on a miss. A way hits
+when its tag matches and it has at least one presence bit set. Three commands
+are used: shared read (RDS), ownership read (RDO) and eviction (EVICT, a clean
+drop of one line by its holder). Their effect on the filter, the snoops they
+cause and their completion status are listed in the Snoop-filter agent
 interface, section Transactions. In short, a read whose line has no other sharer
 completes directly from its lookup result, while a read that finds other sharers
 sends one FORWARD (shared read) or an INVALIDATE to each other sharer (ownership
 read), and completes after the responses.
-
-On a miss, the new entry replaces the lowest free way. If no way is free, the
-victim is the way with the fewest sharers (the population count of the OR of its
-four presence vectors), and the lowest way on a tie. A victim that still has
-sharers causes a back-invalidation. Each GPU that holds any line of the victim
-sector receives one BACK_INVALIDATE with the mask of the lines it holds. The miss
-itself needs no snoop, because no GPU holds any line of a sector the filter does
-not track.
 
 A transaction that sends snoops takes an entry of the 24-entry pending table at
 the top, and keeps it until every response is in and, for a line entry, its
@@ -92,28 +88,38 @@ from 6 to 10. The slice is instantiated without parameter overrides, so the
 package value is the only one.
 
 At 8 ways the agent tracks 4 slices x 256 sets x 8 ways x 4 lines x 128 B =
-4,194,304 B, which is 4 MB.
+4,194,304 B, which is 4 MB. Each way is one ``fakeram_256x64`` macro addressed
+by set, so the agent has 4 x 8 = 32 way macros and the two ``fakeregfile_32x46``
+payload macros of the top, 34 in all.
 
-Each way is one ``fakeram_256x64`` macro addressed by set, so the agent has
-4 x 8 = 32 way macros and the two ``fakeregfile_32x46`` payload macros of the
-top, 34 in all.
+The rule for ``WAYS`` takes the value that gives the smallest sum of two relative
+errors, the cell count against 105,000 and the macro count against 34. The
+slice was synthesized at 6, 8 and 10 ways, and the top's count was held
+(r01).
 
-.. table:: Capacity and macros against WAYS
+.. table:: WAYS choice from the synthesized counts (r01)
 
-   ======  ========  ==============
-   WAYS    Tracked   Macros
-   ======  ========  ==============
-   6       3 MB      26
-   7       3.5 MB    30
-   8       4 MB      34
-   9       4.5 MB    38
-   10      5 MB      42
-   ======  ========  ==============
+   ======  ===========  ==================  ======  ================  ===========
+   WAYS    Slice cells  Agent cells         Macros  Cell error        Sum
+   ======  ===========  ==================  ======  ================  ===========
+   6       6,496        50,778              26      0.52              0.75
+   8       8,255        57,814              34      0.45              0.45
+   10      9,659        63,430              42      0.40              0.63
+   ======  ===========  ==================  ======  ================  ===========
 
-Only 8 ways give 34 macros. After the first synthesis we compare the cell count
-with 105,000, and ``WAYS`` stays at 8 unless the cell count is far enough off
-that another value brings the sum of the two relative errors (cells and macros)
-lower.
+The agent count is four slices and the top's 24,794 cells. The macro error is
+8/34 = 0.24 at 6 and at 10 ways and zero at 8, so ``WAYS`` stays at 8.
+
+The first architecture's 22,000 cells per slice and 17,000 in the top were
+estimates made before the RTL. The first synthesis of the slice counted 7,891
+cells (r01), and the slice netlist that was placed has 8,255 cells, of which
+2,063 are flops, 1,465 inverters and 4,714 other logic, besides its 8 macros
+(r02). The top has 24,794 cells after synthesis, with 6,707 flops and 110 clock
+gates, and 29,310 after placement with taps and repair buffers (r04). The
+planned sizes are therefore corrected to about 8,300 cells per slice and 25,000
+in the top, about 58,000 in all before scan, clock tree and repair. The design
+is neither padded to the requirements' figure nor cut below what its function
+needs.
 
 
 Slice
@@ -122,70 +128,141 @@ Slice
 Pipeline
 --------
 
-Edges are counted from the edge that accepts a request at the top (edge 0). The
-top's dispatch register drives ``lk_valid`` from edge 1.
+Edges are counted from L, the edge at which the slice takes a lookup
+(``lk_valid`` and ``lk_ready`` high), and from r, the edge at which the macros
+read. An uncontended request is taken by the slice at edge 2 and reads at edge 3.
 
-.. table:: Slice pipeline for a lookup that reads at edge 3
+.. table:: Slice pipeline
 
-   ======  ===================================================================
-   Edge    Registered at this edge
-   ======  ===================================================================
-   2       lookup (``lk_*``) in the slice's input register
-   3       set address at every way macro, read
-   4       raw way words, 8 x 64 bits, each beside its macro
-   5       corrected words and the error flags of each way
-   6       tag compare, hit way, sharer counts, victim way, with bypass
-   7       result at the slice outputs, new entry for the write
-   8       write of the new entry (read edge + 5)
-   ======  ===================================================================
+   ======  ======  ===================================================================
+   Edge    Top's   Registered at this edge
+   ======  ======  ===================================================================
+   L       2       lookup register, macro pins loaded for a read at L+1
+   r       3       every way samples the set with its enable high
+   r+1     4       raw 64-bit word of each way, straight from the macro output
+   r+2     5       per way, corrected 56-bit entry and its error flags
+   r+3     6       hit bits, victim (one-hot), error flags, every way's entry
+   r+4     7       result registers and macro write registers, loaded together
+   r+5     8       macro writes the new entry
+   ======  ======  ===================================================================
 
-``res_valid`` is high in the cycle after edge 7, five edges after the lookup
-register when the read is not delayed. The result carries the lookup's address,
-command, requester and ``lk_meta`` unchanged, the hit flag, the line's sharers
-before the update, the victim and the error flags.
+In the cycle that ends at r+3, each way passes one 2:1 bypass multiplexer, a way
+with an uncorrectable error is seen with no presence bits, and the tag compare
+with "any presence bit" gives the hit. The sharer count of a way is the
+population count of the OR of its four presence vectors, and the victim is
+chosen from these counts. In the cycle that ends at r+4, the update stage selects
+the hit way, or the victim on a miss, forms and encodes the new entry and applies
+any injection mask.
 
-Read and write slots
---------------------
+``res_valid`` is high for one cycle after edge r+4, which is 5 edges after L, or
+6 when the read waited.
 
-Every lookup reads all ways and writes one, so a slice reads on the first edge
-that is not taken by a write, and two reads are at least two edges apart. A
-lookup that reads at edge *r* registers its new entry at *r*\ +4 and writes it at
-*r*\ +5. A slice therefore takes at most one lookup every two cycles. An idle
-slice reads at edge 3 whatever the parity of the accepting edge, and the four
-slices need not read on the same edges.
+Read slots
+----------
+
+A read is never 1, 3 or 5 edges after an earlier read. Edge r+5 is the write of
+the read at r, so all reads within six edges share one parity. A lookup taken at
+L reads at L+1 unless a read took place at L, L-2 or L-4, and then it reads at
+L+2. A lookup every two cycles thus waits at most one edge, and an idle slice
+reads at L+1 whatever the parity of L.
+
+The rule first adopted after design review R5 (read at the first edge not taken
+by a write, reads at least two edges apart) falls into reading every third edge
+under a steady load of one lookup every two cycles. Lookups taken at 6, 9, 11
+and 13 read at 7, 10, 13 and 16, and the backlog grows (design review R10).
 
 Bypass
 ------
 
-A younger lookup of the same set that reads at *r*\ +2, *r*\ +3 or *r*\ +4 reads
-the old word, because the older lookup writes only at *r*\ +5. The older lookup's
-new entry is therefore forwarded to it and replaces the read word of that way
-whole. A read at *r*\ +2 takes it in the compare cycle that ends at *r*\ +5, which
-is the one-cycle bypass path from the new-entry register into compare and hit.
-Reads at *r*\ +3 and *r*\ +4 take it one and two stages earlier. Edge *r*\ +5 is
-never a read, and a read at *r*\ +6 or later finds the new word in the macro. A
-bypassed word is fresh, so it raises no ECC error.
+A younger lookup of the same set that reads at r+2 or r+4 reads the old word,
+because the older lookup writes only at r+5. The older lookup's new entry then
+replaces that way's word whole. A read at r+3 cannot occur, and a read at r+6 or
+later finds the new word in the macro.
 
-ECC and error injection
------------------------
+.. table:: Bypass cases
 
-Every way read by a lookup is checked. A single-bit error is corrected and the
-lookup goes on with the corrected word. A double-bit error makes that way free
-for this lookup, so it cannot hit and may be allocated, and the sharers it held
-are lost. Both are counted and logged at the top. An error is reported only for
-a word read from a macro, never for a bypassed word.
+   ==========  ===================  ==================================================
+   Younger     Select registered    Entry taken
+   reads at    at
+   ==========  ===================  ==================================================
+   r+2         r+4                  from the held write register, through one
+                                    multiplexer into the compare cycle ending at r+5
+   r+4         r+5                  from the write in progress, in place of the
+                                    corrected word at the end of the check stage (r+6)
+   ==========  ===================  ==================================================
 
-For test, register INJECT arms the slice to XOR one bit (or two) into the
-codeword of its next entry write. The write is the only one affected, and the
-arm bit then clears. A lookup writes its way unless it is an EVICT that misses or
-a reserved command.
+For a read at r+2 the select is formed while the older lookup is in the update
+stage and the younger in the check stage. For a read at r+4 it is formed from the
+write that happens in that cycle. A bypassed way reports no ECC error, because
+its word is fresh.
+
+ECC
+---
+
+The code is Hsiao (64,56). Data column *j* is the *j*-th 8-bit value of weight 3
+in increasing order (0x07, 0x0B, 0x0D, 0x0E, 0x13 and so on), which uses all 56
+such values. Check bit *k* has the unit column *k*. Each check bit is the parity
+of the data bits marked in its row, and every row has 21 ones.
+
+.. table:: Check-bit rows (hex, data bit 0 on the right)
+
+   =====  ================
+   Row    Data bits 55..0
+   =====  ================
+   0      04225844b12cb7
+   1      0844a88952555b
+   2      10893112649a6d
+   3      2111c22388e38e
+   4      421e043c0f03f0
+   5      83e007c00ffc00
+   6      fc0007fff00000
+   7      fffff800000000
+   =====  ================
+
+A zero syndrome means no error. A syndrome equal to a data column flips that data
+bit, and a syndrome of weight 1 is a check-bit error, and both are corrected. Any
+other syndrome is uncorrectable, and that way is free for this lookup. It cannot
+hit, its sharer count is 0, it may be allocated, and its sharers are not
+reported. ``res_err_corrected`` and ``res_err_uncorrectable`` cover every way
+read from a macro, and ``res_err_way`` is the lowest way with either error, or 0
+when there is none. Both kinds are counted and logged at the top.
+
+Victim and writes
+-----------------
+
+On a miss the victim is the way with the fewest sharers, and the lowest way on a
+tie. A free way has a count of 0, so the lowest free way wins first. Because an
+uncorrectable way counts as free, it can be chosen and its old sharers are lost.
+
+RDS and RDO always write. On a hit the presence of the line is updated, and on a
+miss the victim way is allocated with only the requester's bit, in the requested
+line. EVICT writes only on a hit, and the reserved command never writes.
+``res_victim_valid`` is high on an RDS or RDO miss whose victim has any presence
+bit set, and the victim fields are zero otherwise. ``res_sharers`` is the line's
+presence before the update and 0 on a miss. ``res_hit`` and ``res_sharers`` are
+reported for EVICT and the reserved command as looked up. ``lk_valid`` is ignored
+while ``lk_ready`` is low.
+
+Error injection
+---------------
+
+An ``inj_valid`` pulse and its bits are registered at the slice input, so the
+port sees one flop and no decode. From the next edge on, the first entry write
+gets bit a, and bit b when ``inj_double`` is set, inverted in its 64-bit codeword
+(bits 56 to 63 are the check bits). Equal bits a and b invert one bit. Only one
+write is affected. A new pulse replaces the settings, and a reset disarms.
+
+Registering the port was a fix. The first placement of the slice missed setup by
+32.8 ps on paths from the injection inputs, and with the port registered the
+slice placed at +119 ps (r02).
 
 Initialization
 --------------
 
-After every core reset each slice writes zeros to all 256 sets of all ways, one
-set per cycle, which takes 256 cycles. ``lk_ready`` stays low until the sweep has
-finished.
+While the reset is asserted, the macro pins write zero to set 0. The first edge
+that samples ``core_rst_n`` high (E0) writes set 0, and edge E0+k writes set k.
+``lk_ready`` rises after edge E0+255, so the first lookup can be taken at E0+256.
+The sweep runs again after every reset.
 
 Slice ports
 -----------
@@ -204,7 +281,7 @@ facing the spine.
    ``scan_in``                 4      in    scan chain inputs
    ``scan_out``                4      out   scan chain outputs (tied low in RTL)
    ``lk_ready``                1      out   registered, high once the initialization sweep has finished
-   ``lk_valid``                1      in    lookup taken at every edge where it is high
+   ``lk_valid``                1      in    lookup taken at every edge where it and ``lk_ready`` are high
    ``lk_addr``                 34     in    {tag[23:0], set[7:0], line[1:0]}
    ``lk_cmd``                  2      in    command
    ``lk_requester``            3      in    requesting GPU
@@ -220,143 +297,261 @@ facing the spine.
    ``res_meta``                17     out   as ``lk_meta``
    ``res_hit``                 1      out   a way held the sector
    ``res_sharers``             8      out   presence of the line before the update, zero on a miss
-   ``res_victim_valid``        1      out   a miss replaced a way with live sharers
+   ``res_victim_valid``        1      out   an RDS or RDO miss replaced a way with live sharers
    ``res_victim_addr``         32     out   {tag, set} of the replaced sector
    ``res_victim_presence``     32     out   {line 3, line 2, line 1, line 0} of the replaced entry
    ``res_err_corrected``       1      out   some way of this lookup had a corrected error
-   ``res_err_uncorrectable``   1      out   some way of this lookup had a double-bit error
+   ``res_err_uncorrectable``   1      out   some way of this lookup had an uncorrectable error
    ``res_err_way``             4      out   lowest way with an error, 0 when none
    ==========================  =====  ====  ========================================================
 
 The top drives ``lk_valid`` only while ``lk_ready`` is high and never in two
-adjacent cycles. ``res_valid`` has no ready, so the top keeps room for every
-lookup it sends by holding one place in the slice's result queue for each lookup
-in flight.
+adjacent cycles. ``res_valid`` has no ready, so the top holds a place in the
+slice's result queue for every lookup in flight.
+
+The slice limits give no budgets for these ports, so we set them from the way the
+two levels meet. The lookup and result ports are registered on both sides with a
+whole cycle of transport, so the top's register and the route to or from the
+spine take 60% of the period.
+
+.. table:: Slice port budgets (outside delay, from the mean clock arrival)
+
+   =======================================  ==========  ==========
+   Ports                                    func        shift
+   =======================================  ==========  ==========
+   ``lk_*``, ``inj_*`` (in)                 750 ps      4,000 ps
+   ``res_*``, ``lk_ready`` (out)            750 ps      4,000 ps
+   ``core_rst_n`` (in)                      625 ps      4,000 ps
+   ``scan_in``, ``scan_out``, ``scan_en``   500 ps      4,000 ps
+   =======================================  ==========  ==========
+
+``core_rst_n`` is synchronous and needs a buffer tree on both sides, so each side
+gets half the period.
 
 
 Top
 ===
 
-.. table:: Units of the top
+.. list-table:: Units of the top
+   :header-rows: 1
+   :widths: 22 78
 
-   ==============  ==================================================================================
-   Unit            Work
-   ==============  ==================================================================================
-   ingress         one skid register per channel, slice select, matching, order between the channels
-   pending table   24 entries, free list, ten address matches per cycle, payload in two macros
-   dispatch        one lookup per slice at most every two cycles, holds a slice whose result queue is full
-   result          one queue per slice, result and victim matching, entry allocation, snoop targets
-   snoop issue     eight peer queues with credit counters, an empty queue with a credit is bypassed
-   response        eight response inputs, responses due per entry, retire
-   completion      two queues, payload read for table entries, ``cplC_*`` drivers
-   ring node       ``ring_clk`` domain, pass-through and register access over a toggle handshake
-   registers       control, status, error log, injection and counters in the core domain
-   ==============  ==================================================================================
+   * - Unit
+     - Work
+   * - ingress
+     - per channel a head register and a skid register, the registered ready
+   * - dispatch
+     - slice select, table match, channel conflicts, one lookup register per
+       slice, six result-queue credits per slice
+   * - pending table
+     - 24 entries in four lanes of six, address matches, free pick, response
+       masks, retirement
+   * - payload memory
+     - one ``fakeregfile_32x46`` per completion channel, word address equal to
+       the entry index
+   * - result queues
+     - one per slice, a head register and five gated slots (depth 6)
+   * - result stage
+     - two grants per channel, entry allocation, payload write, snoop hand-over,
+       completion write
+   * - snoop issue
+     - per peer a 4-slot queue, a credit counter and an outstanding-response
+       counter, one shared table reader
+   * - completion
+     - per channel 10 gated slots and an output register
+   * - ring node
+     - ``ring_clk`` domain, pass-through and register access over a toggle
+       handshake
+   * - registers
+     - control, status, error status and log, injection, seven counters
+   * - reset control
+     - reset synchronizers of both domains, power-on detection
+   * - clock gates
+     - about 110 ``ICGx1`` behind ``sf_clock_gate``, with ``scan_en`` on the test
+       enable
+
+Top pipeline
+------------
+
+.. table:: Edges of a request through the top
+
+   ======  ===================================================================
+   Edge    Registered at this edge
+   ======  ===================================================================
+   0       request in the ingress head register
+   1       slice's lookup register in the top (drives ``lk_*``), credit taken
+   2 to 7  inside the slice, result registered at edge 7
+   8       result-queue head register (entered directly when the queue is empty)
+   9       ``snpP_valid`` and ``snpP_data``, entry registers, payload macro
+   10      the peer samples the snoop
+   ======  ===================================================================
+
+In the cycle that ends at edge 1, the head is given its slice, matched against
+the 24 entries and compared with the other channel's head. In the cycle that ends
+at edge 8, the result is classified (complete only, line entry or victim entry)
+and its snoop targets are worked out. In the cycle that ends at edge 9, the
+result stage matches, grants, allocates, writes the payload, bypasses an empty
+peer queue and writes the completion.
+
+A completion straight from a result enters its completion queue at edge 9 and
+appears on ``cplC_*`` at edge 10. For a table entry whose last response is
+registered at edge a, the entry's pending bit clears at a+1, the payload is read
+and the entry retires at a+2, the completion enters the queue at a+3 and appears
+on ``cplC_*`` at a+4.
 
 Ingress and dispatch
 --------------------
 
-Each channel keeps its requests in order. The request at the head of a channel
-is compared with every pending-table entry, a line entry on its line and a
-back-invalidation entry on its sector. A head that matches waits until that
-entry retires and holds its channel. The two heads are also compared with each
-other. When both can go to the same slice in the same cycle, the channel that
-lost the previous conflict of the same kind goes first. The two kinds are a
-conflict on one line and a conflict between different lines of one slice, each
-with its own priority, and channel 0 goes first in both after a core reset. This
-keeps one channel from starving the other on a hot line or a hot slice.
+Each channel has a head register and a skid register. ``reqC_ready`` is a
+register meaning "skid empty", ANDed with the ingress-open flag, CONTROL bit 0
+and the synchronized core reset, so it falls with the reset pin. Ingress opens
+after a reset once all four ``lk_ready`` are high and every peer's outstanding
+count is zero.
 
-Dispatch sends a lookup to a slice only if the slice is ready, its last lookup
-was at least two cycles earlier, its result queue has a free place, and CONTROL
-bit 0 (ingress enable) is set.
+A head that matches a pending entry (a line entry on its line, a sector entry on
+its sector) waits and holds its channel. When both heads can go to one slice in
+the same cycle, the winner is the channel that lost the previous conflict of the
+same kind. Conflicts on one line and conflicts between other lines of one slice
+keep separate priority bits, and channel 0 wins both after a reset.
+
+A slice gets a lookup only if its ``lk_ready`` is high, it got none in the
+previous cycle and it holds a credit. Each slice has 6 credits, equal to its
+result-queue depth. A credit is taken at dispatch and returned when the result
+leaves its queue. CONTROL bit 0 acts only on ``reqC_ready``, so requests already
+taken are still dispatched.
 
 Pending table
 -------------
 
-Each entry holds, in flops, a line or sector address, a line mask, a state and
-the set of peers whose responses are still due. The payload of a line entry
-(requester, command, transaction ID and the snoop targets) is held in a
-``fakeregfile_32x46`` macro, word address equal to the entry index. There is one
-macro for each channel, and a line entry's payload goes into the macro of its
-request's channel. Each macro thus takes at most one write and one read per
-cycle, and a completion reads the macro of its own channel.
+The table has 24 entries in four lanes of six. Entries 6s to 6s+5 belong to slice
+s. The slice is an address field, so a line only ever matches entries made by
+its own slice. Each result-queue head is therefore matched against its lane's six
+entries only, while the two ingress heads are matched against all 24. Ten
+matches run every cycle, the two ingress heads against 24 entries and the line
+and victim sector of each of the four queue heads against six.
 
-Because the slice is selected by address bits [10:9], two requests, two entries
-or a request and an entry of different slices never share a line or a sector.
-The 24 entries are therefore split into four groups of six, and entries 6s to
-6s+5 belong to slice s. Each result matches and allocates only within its own
-slice's six. The table makes ten address matches every cycle: the two channel
-heads at ingress against all entries, and the line and victim sector of each
-slice's result queue head against that slice's entries.
+Each entry holds its line address (bits [42:7], 36 bits), a sector flag, an
+ownership flag, the requester and the channel whose payload macro holds its
+payload, all in gated flops loaded at allocation. The valid bit, the 8-bit mask
+of responses still due and the forwarded flag are plain flops. The entries hold
+no line mask, because each peer's back-invalidation mask travels in that peer's
+snoop queue.
+
+A free entry is the lowest free one of the slice's six. A response clears its
+peer's bit only if that bit is pending, and any other response is dropped. A
+sector entry retires when its mask reaches zero. A line entry whose mask is zero
+waits for its completion. One such entry per channel is picked each cycle in
+round robin, and it retires at the edge at which its payload is read. The
+occupancy for STATUS is registered.
+
+The payload of a line entry is the forward peer, the command, the requester and
+the transaction ID. It is written into the macro of its request's channel, so
+each macro takes at most one write and one read per cycle, and a completion
+reads the macro of its own channel.
+
+The lanes cost capacity. A slice can have at most six snooping transactions in
+flight, which section Pending-table occupancy works through.
 
 Result stage
 ------------
 
-The results of one slice are handled in order, and the stage takes at most one
-result for each channel per cycle, serving the slices of one channel in round
-robin. A result waits at the head of its queue while its line, or the sector of
-its live victim, matches an entry, while its slice has no free entry, or while
-its completion queue or one of its target peer queues has no room. A result that
-goes ahead allocates its entry, writes the payload of a line entry, hands its
-snoops to the peer queues and writes its completion, all at the same edge.
+A head waits in its result queue while its line, or the sector of its live
+victim, matches an entry, while its lane has no free entry, or while its
+completion queue or one of its target peer queues has no room. A victim-sector
+match holds the whole result, including the miss's own completion, which is
+stricter than the first architecture, which held only the back-invalidations.
+
+Each channel has two grants per cycle. Grant 1 goes round robin over the
+channel's ready heads, preferring heads that take an entry. At one edge it
+allocates the entry, writes the payload, hands the snoops to the peer queues and
+writes the completion. Grant 2 takes one more head that only completes. Up to two
+results per channel thus leave in one cycle, from different slices. Without grant
+2, results bunched by a delayed read cost throughput, and the workload run
+measured 1.969 requests per cycle. A miss with a live victim allocates its
+back-invalidation entry and completes at the same edge. The completion status is
+equal to the command.
 
 The line match covers a lookup admitted before an older transaction on its line
 reached the table, and in particular a lookup that misses because an older
 lookup has just evicted its sector. An entry made by one result is matched by the
-next result of the same slice in the following cycle. The victim match holds a
-back-invalidation, and the miss that caused it, until every transaction on a
-line of that sector has retired. A miss with a live victim completes only
-together with the allocation of the victim's entry.
+next result of the same slice in the following cycle.
 
-A result waits only for a free entry, for room in a completion queue or for room
-in a peer queue. Entries are freed by responses, completion queues drain as the
-fabric takes completions, and peer queues drain as credits return. None of these
-waits on a result, so the agent cannot deadlock as long as the peers answer and
-return credits and the fabric takes completions.
+A result waits only for a free entry or for room in a completion queue or a peer
+queue. Entries are freed by responses, completion queues drain as the fabric
+takes completions, and peer queues drain as credits return. None of these waits
+on a result, so the agent cannot deadlock as long as the peers answer and return
+credits and the fabric takes completions.
 
 Snoop issue and responses
 -------------------------
 
-Each peer has a snoop queue and a credit counter that starts at 4 after
-power-on. A snoop leaves only while its peer's counter is above zero, and a queue
-that is empty with a credit available is bypassed, so an uncontended snoop spends
-one cycle in snoop issue. Each response clears its peer in the entry named by
-its entry index. When no response is due any more, a back-invalidation entry
-retires at once and a line entry passes to completion.
+Each peer has a 4-slot queue of (entry index, line mask), a 3-bit credit counter
+that starts at 4 and a 5-bit count of outstanding responses. A snoop that finds
+the queue empty and a credit goes straight into the output register, so an
+uncontended snoop spends one cycle in snoop issue. A queued snoop rebuilds its
+word from the table through one round-robin reader shared by all peers, so one
+queued snoop leaves per cycle. Queue room (at least two free slots) is
+registered. ``snpP_credit`` and the responses are registered before they are
+counted, in every state. The credit and outstanding counts follow the snoops that
+the peer actually samples, and they are cleared only at power-on.
 
 Completion
 ----------
 
-Each channel has a completion queue. A completion from a result carries its
-payload with it. A completion of a line entry reads the payload macro, and the
-entry retires once that read is done. Completions of one channel leave in the
-order they enter its queue.
+Each channel has 10 gated slots and an output register. Up to three writes enter
+per cycle, in this order: a payload read of a retiring entry, grant 1 and grant
+2. Room means at most 7 slots reserved, counting a payload read in flight.
+Completions of one channel leave in the order they entered.
+
+Ring node and registers
+-----------------------
+
+The ring node passes a message through in one ring cycle and takes requests for
+this node off the ring. When idle, it flips its request toggle with the access
+fields held stable, and the response goes out in the first cycle with no
+incoming message, about 4 ring cycles later. When busy, it answers at once with
+the error flag and the request's data. A ring reset clears the output register,
+the response and the waiting state, but keeps the toggle. The node stays busy
+until the acknowledge returns, and drops that response.
+
+The core side performs an access when its synchronized request toggle differs
+from its acknowledge toggle. During a core reset the acknowledge follows the
+request with the error flag set. Every error response carries the request's data
+field unchanged. INJECT sends a one-cycle ``inj_valid`` to the chosen slice, and a
+write to INJECT while armed is answered with an error. Counters update two edges
+after their event. The register map and the counters' events are in the
+Snoop-filter agent interface, section Registers.
 
 
 Ordering and the protocol models
 ================================
 
-The ordering rules above, together with the peers' hold rule, keep every GPU's
-view coherent:
+The ordering rules above, together with the peers' rules, keep every GPU's view
+coherent:
 
 * A request that meets a pending entry on its line or sector waits at ingress,
   or at the result stage if it was admitted before the entry existed.
-* A back-invalidation is held while any transaction on a line of its sector has
-  snoops in flight.
+* A back-invalidation, with the miss that caused it, is held while any entry on
+  its sector is valid.
 * A GPU that has a read outstanding for a line holds every snoop for that line
-  until the read's completion arrives. The agent relies on this, because a
-  completion and a later snoop travel on different paths. The interface states
-  it, with the rules that keep it free of deadlock, as a requirement on the
-  peers.
+  until the read's completion arrives, because a completion and a later snoop
+  travel on different paths.
 
-Both the message protocol and the slice pipeline are model-checked in Murphi
-before their RTL is written (``make model``). The message model has GPUs that
-obey the hold rule, both request channels, the filter and the pending table, and
-a message that a state does not expect is an error. The pipeline model follows
-one slice cycle by cycle with its read and write slots, the bypass, the pending
-table and every queue. Both run at the smallest sizes at which requests collide,
-and both check ownership, data, order and deadlock. Each counterexample becomes a
-testbench case.
+The hold rule alone deadlocks on an upgrade. A GPU that holds a line shared and
+sends RDO would hold an older transaction's INVALIDATE, while its RDO waits at
+ingress for that older entry to retire (design review R13). The interface
+therefore also requires that a GPU has one request per line at a time, reads
+only lines it does not hold and drops lines only by EVICT, and the hold rule
+applies only while a read is outstanding.
+
+The message protocol and the slice pipeline are model-checked in Murphi
+(``make model``). The message model has three GPUs that obey the peers' rules,
+both request channels, one set of one way whose sector has two lines, a pending
+table of two entries and the result queue, and a message that a state does not
+expect is an error. The pipeline model follows one slice edge by edge with two
+ways, the read slots above, the bypass, the result stage and a table of two
+entries. Both check ownership, data, order and deadlock. Each counterexample
+becomes a testbench case.
 
 
 Latency
@@ -366,44 +561,42 @@ Latency is counted from the edge at which ``reqC_valid`` and ``reqC_ready`` are
 both high to the edge at which the peer samples ``snpP_valid`` high. The limit
 is 11 cycles for an uncontended request accepted on either edge parity.
 
-.. table:: Latency budget of an uncontended hit that snoops
+.. table:: Latency of an uncontended hit that snoops
 
    ======  =================  ===========================================================
    Edge    Where              Work in the cycle that ends at this edge
    ======  =================  ===========================================================
-   0       top, west          request accepted into the ingress register
-   1       top                slice select, table match, channel compare, dispatch register
+   0       top, west          request accepted into the ingress head register
+   1       top                slice select, table match, channel compare, lookup register
    2       slice edge         lookup register
    3       slice              set address to all ways, read
    4       slice              raw way words
    5       slice              check and correct
-   6       slice              compare, hit, sharers, victim, bypass
-   7       slice edge         result and new entry
-   8       top, spine centre  matching, entry allocation, snoop targets
-   9       top, east          queue bypass, credit, snoop output register
+   6       slice              bypass, compare, hit, sharers, victim
+   7       slice edge         update, encode, result and write registers
+   8       top                classification, targets, result-queue head
+   9       top                matches, grants, allocation, queue bypass, snoop register
    10      peer               peer samples ``snpP_valid``
    ======  =================  ===========================================================
 
-The planned latency is 10 cycles against the limit of 11. The spare cycle is kept
-for a repeater stage on the route from the spine centre around the keep-out to
-the east edge, or for splitting the result stage, if placement needs either.
-Because an idle slice reads at the first free edge, a request accepted on an odd
-edge is not delayed by a read phase.
+The latency is 10 cycles against the limit of 11, and the testbench's latency run
+measured 10 on both edge parities. The spare cycle was not needed by placement,
+which closed the top without it (r04).
 
 
 Throughput
 ==========
 
 Each slice takes one lookup every two cycles, so the four slices together take
-4 x 1/2 = 2 lookups per cycle, one per channel, or 1.6 G requests per second at
-800 MHz. This needs the two channels' addresses to spread over all four slices.
-The rest of the path has at least this capacity. Each channel accepts and
-completes one request per cycle, the result stage handles one result per channel
-per cycle, each channel's payload macro takes one write and one read per cycle,
-and each peer port takes one snoop per cycle.
+4 x 1/2 = 2 lookups per cycle, or 1.6 G requests per second at 800 MHz. This
+needs the two channels' addresses to spread over all four slices. The rest of the
+path has at least this capacity. Each channel accepts one request per cycle, the
+result stage passes up to two results per channel per cycle, each channel's
+payload macro takes one write and one read per cycle, and each peer port takes
+one snoop per cycle.
 
-The testbench's workload measures the rate after the filter has warmed up. The
-goal is at least 1.99 requests per cycle.
+The testbench's workload run measured 1.995 requests per cycle after the filter
+had warmed up, against the goal of at least 1.99.
 
 
 Pending-table occupancy
@@ -411,30 +604,17 @@ Pending-table occupancy
 
 By Little's law the mean number of busy entries is the rate at which snooping
 transactions arrive times the time each holds its entry. An entry is allocated at
-edge 8, the snoop reaches the peer at edge 10, a peer that answers after 4 cycles
-has its response counted about edge 15, and the completion's payload read
-retires the entry about edge 16. The entry is held for about 8 cycles.
+edge 9, the snoop reaches the peer at edge 10, a peer that answers after 4 cycles
+has its response registered at edge 15, and the payload read retires the entry at
+edge 17. The entry is held for about 8 cycles, and for about 16 with peers that
+answer after 12 cycles.
 
-.. table:: Mean pending-table occupancy
-
-   ===============================  ==================  ===========  ===========
-   Mix at 2 requests per cycle      Snooping per cycle  Hold         Entries
-   ===============================  ==================  ===========  ===========
-   workload, about 60% snoop        1.2                 8 cycles     about 10
-   every request snoops             2.0                 8 cycles     16
-   workload, peers answer after 12  1.2                 16 cycles    about 19
-   ===============================  ==================  ===========  ===========
-
-The workload mixes 50% shared reads, 25% ownership reads and 25% evictions over
-4,096 sectors, and about 60% of its requests snoop once the filter is warm. At
-10 of 24 entries on average, the table does not limit it.
-
-Each slice has six entries of its own. A slice produces at most one result every
-two cycles, so with 4-cycle peers it holds at most 0.5 x 8 = 4 entries even when
-every request snoops, and 0.3 x 8 = 2.4 on average in the workload. With peers
-that answer after 12 cycles the workload needs 0.3 x 16 = 4.8 of a slice's six
-on average, and bursts fill them, so that run reports its rate without a
-bound.
+A slice produces at most one result every two cycles. With 4-cycle peers it holds
+at most 0.5 x 8 = 4 of its six entries even when every request snoops. In the
+workload, where 50.5% of the requests snooped, a slice needs about 2.5 on
+average. With 12-cycle peers and every request snooping, a slice would need
+0.5 x 16 = 8, more than its six, and bursts fill the lane in the workload too.
+That run measured 1.917 requests per cycle, reported without a bound.
 
 
 Timing budget
@@ -448,29 +628,30 @@ cells and nets this is 1,114 ps before derate, and after about 100 ps of
 clock-to-output at a moderate load there are about 1,010 ps of logic and wire per
 stage. The macros have only a typical view, which gets a 10% derate, so the way
 macros' 218 ps clock-to-output counts as 240 ps and their 50 ps setup as 55 ps.
+Figures through the macros are therefore estimates.
 
 .. table:: Budget per stage at SS
 
-   ====================  ==================================================  ==========  ===========
-   Stage                 Path                                                Budget      Estimate
-   ====================  ==================================================  ==========  ===========
-   input to 0            ``req*`` pin to ingress register, 625 ps outside    520 ps      wire only
-   0 to 1                slice select, 2 x 24 matches, tie, dispatch         1,010 ps    1,000 ps
-   1 to 2                spine to the slice's lookup register                1,010 ps    route
-   2 to 3                lookup register to 8 macros' address pins           1,000 ps    fan-out
-   3 to 4                macro read and route to the raw register            885 ps      wire only
-   4 to 5                SEC-DED check and correct, per way                  1,010 ps    700 ps
-   5 to 6                compare, hit, sharer counts, victim, bypass         1,010 ps    1,000 ps
-   6 to 7                update, encode, result register                     1,010 ps
-   7 to 8                slice pins to the result queue                      1,010 ps    route
-   8 to 9                8 matches, allocation, targets, queue bypass        1,010 ps
-   9 to output           snoop register to ``snp*`` pin, 560 ps outside      520 ps      wire only
-   ====================  ==================================================  ==========  ===========
+   ====================  ==================================================  ==========
+   Stage                 Path                                                Budget
+   ====================  ==================================================  ==========
+   input to 0            ``req*`` pin to ingress register, 625 ps outside    520 ps
+   0 to 1                slice select, 2 x 24 matches, conflict choice       1,010 ps
+   1 to 2                lookup register to the slice's, 750 ps outside      1,010 ps
+   2 to 3                lookup register to 8 macros' pin registers          1,010 ps
+   3 to 4                macro read straight into the raw register           885 ps
+   4 to 5                SEC-DED check and correct, per way                  1,010 ps
+   5 to 6                bypass, compare, hit, sharer counts, victim         1,010 ps
+   6 to 7                update, encode, injection mask, result register     1,010 ps
+   7 to 8                result register to the queue head, 750 ps outside   1,010 ps
+   8 to 9                matches, grants, allocation, snoop register         1,010 ps
+   9 to output           snoop register to ``snp*`` pin, 560 ps outside      520 ps
+   ====================  ==================================================  ==========
 
-The estimates are the design review's hand figures. Check and correct has
-margin. Compare with victim choice and the top's cycle 1 have almost none, so we
-watch them from the first placement. The placed design must be within 5% of
-1.25 ns at SS with scan, clock gates, derates and uncertainty before routing.
+The slice placed at +119 ps of setup slack and the top at +53 ps, both with zero
+TNS, at SS with ideal clocks, 5% derate and 40 ps uncertainty (r02, r04). The
+placed design must be within 5% of 1.25 ns before routing, and both levels meet
+the period itself.
 
 Port budgets count from the mean clock arrival at the port registers. The
 outside of the block takes 625 ps of a request input, 500 ps of a completion
@@ -480,16 +661,16 @@ both directions on every signal of the channel. An output stage thus has
 the route to the pin.
 
 Hold uses 8 ps of uncertainty and must be met at SS and FF. The way macros need
-50 ps of hold at their inputs at every corner, so the paths from the lookup and
-new-entry registers to the macro pins get delay cells there.
+50 ps of hold at their inputs at every corner, so the paths from the pin
+registers to the macro pins get delay cells there.
 
 
 Voltage thresholds
 ==================
 
-At most 32% of the cells at each level may be SLVT. At the planned counts this is
-7,040 of 22,000 cells in the slice and 5,440 of 17,000 in the top. The slow
-stages named above are the expected users of that share.
+At most 32% of the cells at each level may be SLVT. At the corrected sizes this
+is about 2,650 of 8,300 cells in the slice and 8,000 of 25,000 in the top.
+Synthesis maps to RVT and LVT cells only (r01).
 
 
 Clocks, resets and test
@@ -509,9 +690,13 @@ Clocks, resets and test
 slice clock pins, and each slice has its own tree. The top balances its tree to
 the slice insertion delay given by the slices' timing views. ``ring_clk`` has a
 small tree at the north edge for the ring node. Every crossing between the two
-clocks is a two-flop synchronizer on a toggle, with its data held stable until
-it is acknowledged. Clock gates (``ICGx1`` with test enable) stand behind the
-``sf_clock_gate`` wrapper.
+clocks is a two-flop synchronizer (``sf_sync``) on a toggle, with its data held
+stable until it is acknowledged.
+
+About 110 clock gates (``ICGx1`` behind ``sf_clock_gate``, with ``scan_en`` on
+the test enable) gate each entry's fields, each result-queue slot and head, each
+completion-queue slot, each peer-queue slot, each peer's snoop data register,
+each slice's lookup register, and the ring node's access and response registers.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-stage synchronizer in its own domain
@@ -520,22 +705,36 @@ scan flops have no asynchronous reset. A domain's logic leaves reset at the thir
 rising edge of its clock after the reset pin rises. The effect of each reset
 alone is given in the Snoop-filter agent interface, section Resets.
 
-The design has full scan with 24 chains. No chain mixes clocks or ends on the
-first stage of a synchronizer.
+``reqC_ready``, ``cplC_valid`` and ``snpP_valid`` are their registers ANDed with
+the synchronized core reset. The synchronizer asserts without a clock, so these
+outputs fall with the reset pin, and the credit and outstanding counts count only
+what the peer actually samples.
 
-.. table:: Scan chains
+Power-on is detected in each domain. Each domain brings in the other domain's
+synchronized reset, which asserts without a clock, through an ``sf_sync``, and a
+domain is in power-on while its own reset and the other's are both asserted.
+Power-on sets the credit counts to 4, clears the outstanding counts and clears
+both handshake toggles. The detection needs both resets to overlap for at least 3
+cycles of each clock with both clocks running, and the interface asks for 8 ring
+cycles.
 
-   ======================  ================================
-   Chains                  Flops
-   ======================  ================================
-   4k to 4k+3 (k = 0..3)   the four chains of slice k
-   16 to 22                top, ``core_clk``
-   23                      top, ``ring_clk``
-   ======================  ================================
+The design has full scan with 24 chains, stitched by location after global
+placement. No chain mixes clocks or ends on the first stage of a synchronizer.
 
-``scan_en`` drives the scan enables and the clock gates' test enables.
-``test_mode`` bypasses the reset synchronizers. The functional mode holds both
-low.
+.. table:: Scan chains as placed (r02, r04)
+
+   ======================  ================================  =====================
+   Chains                  Flops                             Length
+   ======================  ================================  =====================
+   4k to 4k+3 (k = 0..3)   the four chains of slice k        515 to 516 flops
+   16 to 22                top, ``core_clk``                 about 1,005 flops
+   23                      top, ``ring_clk``                 130 flops
+   ======================  ================================  =====================
+
+Each slice chain runs down its strip of the slice and back up, so both its ends
+are near the north pins. ``scan_en`` drives the scan enables and the clock gates'
+test enables. ``test_mode`` bypasses the reset synchronizers. The functional mode
+holds both low.
 
 
 Floorplan
@@ -544,70 +743,104 @@ Floorplan
 Slice
 -----
 
-The slice is a tall rectangle of about 1:2, routed on M1 to M6, at 54% starting
-utilization. Utilization here counts the standard cells with their scan flops
-and the macros, over the core area, after scan insertion and before the tree.
+The slice is a tall rectangle routed on M1 to M6, at 54% starting utilization.
+Utilization here counts the standard cells with their scan flops and the macros,
+over the core area, after scan insertion and before the tree.
 
-The eight macros take 8 x 16.72 x 42 = 5,618 um². With 22,000 cells of 0.125 um²
-on average (8.6 placement sites of 0.054 x 0.27 um, scan flops included), the
-core is (5,618 + 2,750) / 0.54 = 15,500 um², which is 88 x 176 um at 1:2. The
-floorplan script recomputes this from the synthesized netlist.
+The eight macros take 8 x 16.72 x 42 = 5,618 um², and the cells with their scan
+flops take 1,419 um² (r02). At 54% the core needs (5,618 + 1,419) / 0.54 =
+13,031 um², which at 1:2 would be 80.7 x 161.4 um. That is lower than a column of
+four macros, 4 x 42 = 168 um, because the cells are only about a fifth of the
+area. The core therefore takes the column's height, and 13,031 / 168 = 77.6 um
+wide. Widths are rounded to 0.432 um (8 sites, 9 M5 tracks) and heights to
+2.16 um (8 rows), which gives a core of 77.76 x 168.48 um, 1.08 um of margin on
+each side and a die of 79.92 x 170.64 um (r02). The height is 2.17 times the
+width, and the utilization is 53.7%. The floorplan script recomputes this from
+the synthesized netlist.
 
-The macros stand in two columns of four along the west and east edges. The
-columns are 4 x 42 = 168 um high and 16.72 um wide, which leaves a central band
-of 88 - 2 x 16.72 = 54.6 um. The west column is mirrored, so that every macro's
-pins (left edge, M4) face the band. Each way's check, correct and compare logic
-sits beside its macro, so each macro's 64 data bits travel only a few microns,
-and the decision and update logic sits at mid height. The pins are on the north
-edge, which faces the spine. The slice grid has M1 and M2 rails and M5 and M6
-straps. The M6 straps are the slice's power pins, and the M5 straps run over the
+The macros stand in two columns of four along the west and east core edges, ways
+0 to 3 in the west column and 4 to 7 in the east, from north to south. The west
+column is mirrored (MY) and the east column is not (R0), so every macro's pins
+(left edge, M4) face the central band of 44.3 um. Each way's check, correct and
+compare logic sits beside its macro, so each macro's 64 data bits travel only a
+few microns, and the decision and update logic sits at mid height.
+
+The 220 pins are on M5 on the north edge, which faces the spine. M4 and M6 are
+horizontal on ASAP7 and cannot make north-edge pins. The pins take every second
+M5 track of the central band, clear of the M5 straps, in this order from west to
+east: ``scan_in``, ``scan_en``, ``core_rst_n``, ``inj_*``, ``lk_*``,
+``core_clk``, ``res_*``, ``scan_out``. Lookups enter west of the clock and results
+leave east of it.
+
+The slice grid has M1 and M2 rails and M5 and M6 straps at 5.76 um pitch. The M6
+straps are the slice's power pins, and denser M5 straps (2.88 um) run over the
 macros' M4 supply stripes.
 
 Top
 ---
 
 The top is a rectangle routed on M1 to M7, with its power mesh on M8 and M9. The
-four slices stand in one row along the south edge, slice 0 at the west, 10 um
-apart, which is within the 12 um allowed. The spine, 45 um high, runs along the
-north side above them. Ingress and completion sit at its west end, the pending
-table in the middle, snoop issue and responses at its east end, and the ring
-node near the north edge.
+four slices stand in one row along the south edge, slice 0 at the west, with
+10 um between slices, within the 12 um allowed, and a 5 um channel at each end.
+The spine runs along the north side above them.
 
-The width is 4 x 88 + 3 x 10 = 382 um of slice row, with a channel of about
-5 um at each end and the core margin. The height is 176 um of slices and 45 um
-of spine with the margins. The first estimate is 395 x 225 um, and the
-floorplan script derives the die from the slice abstract.
+The die follows from the placed slice (r03). Its width is 2 x 5 um of end
+channels, 4 x 79.92 um of slices and 3 x 10 um of gaps, which is 359.68 um and
+359.69 um rounded up to the site width. Its height is 2.16 um of margin,
+170.64 um of slice and 60 um of spine, which is 232.80 um and 233.01 um rounded
+up to the row height.
+
+The spine is 60 um high, not the 45 um first planned (design review R12). The
+slices block M1 to M6, and the keep-out blocks M1 to M7 over 25 um of the spine's
+height, so the roughly 1,500 east-west nets of the spine cross the keep-out's
+column in what is left. At 45 um, global routing failed with 1,460 nets across
+x = 224 um against 1,211 tracks and a hot spot at 829%. At 50 um it was still
+congested, and 55 and 60 um routed (r03). We chose 60 um to keep a margin for the
+routed design.
 
 The keep-out for the switch's process and thermal monitor is 25 x 25 um. Its
 west edge is at 60% of the die width and its north edge 8 um below the die edge,
-so on a 395 x 225 um die it spans x = 237 to 262 um and y = 192 to 217 um. It is
-off centre in the north half, above slice 2, inside the spine. It holds no cells
-and no routing on M1 to M7. Signals from the spine centre to the east end pass
-it in the 8 um above it and the 12 um between it and the spine's south edge.
-Those 20 um give 416 horizontal tracks on M4 and 312 on M6.
+so it spans x = 215.82 to 240.82 um and y = 200.01 to 225.01 um, above slice 2
+and inside the spine. It holds a placement blockage and routing blockages on M1
+to M7. The passage between it and the slices is 27 um high.
+
+The two payload macros stand in one column at the north edge, 10 um west of the
+keep-out, with their pins facing west towards the middle of the spine. No
+placement regions are used. Placement puts ingress and completion west, the
+snoop ports east and the ring node north by itself. It puts the pending table
+east of the keep-out, beside the snoop ports, because every peer port reads all
+24 entries. A region that forced the table into the middle of the spine gave
+-908 ps.
+
+The top placed at +53 ps with zero TNS at SS on the synthesized top netlist with
+the slice's own views (r04).
 
 Pins
 ----
 
 .. table:: Top pins by edge
 
-   ======  ==================================================  =====
-   Edge    Ports                                               Pins
-   ======  ==================================================  =====
-   west    ``req0_*``, ``req1_*``, ``cpl0_*``, ``cpl1_*``      264
-   east    ``snpP_*`` and ``rspP_*`` for the eight peers       664
-   north   ring, ``ring_id``, test, clocks and resets          155
-   ======  ==================================================  =====
+   ======  ==================================================  =====  ==========
+   Edge    Ports                                               Pins   Layers
+   ======  ==================================================  =====  ==========
+   west    ``req0_*``, ``req1_*``, ``cpl0_*``, ``cpl1_*``      264    M4
+   east    ``snpP_*`` and ``rspP_*`` for the eight peers       664    M4, M6
+   north   ring, ``ring_id``, test, clocks and resets          155    M5
+   ======  ==================================================  =====  ==========
 
 Each peer has 1 + 64 + 1 snoop pins and 1 + 16 response pins, 83 in all, so the
-east edge carries 8 x 83 = 664. They stand beside the spine, in peer order with
-peer 0 northmost, each peer's response pins next to its snoop pins. They use
-every second track of M4 (pitch 48 nm) and of M6 (pitch 64 nm). Along the 45 um
-of spine this gives 45 / 0.096 = 468 places on M4 and 45 / 0.128 = 351 on M6.
-These 819 places hold the 664 pins at 81%. The pins alone need at least
-664 / (1/0.096 + 1/0.128) = 36.4 um of edge, so the spine height of 45 um is
-set by the east edge as much as by the spine's logic. The west pins stand beside
-the spine too, and the north pins west of the keep-out.
+east edge carries 8 x 83 = 664. They stand beside the spine in peer order with
+peer 0 northmost, each peer's snoop port above its response port, spread evenly
+over every second M4 track (0.096 um) and every second M6 track (0.128 um). The
+spine gives 1,020 such places, which the 664 pins fill to 65% (r03). The west
+pins stand beside the spine too, and the north pins west of the keep-out.
+
+Power grid
+----------
+
+The top's grid has M5 straps every 2.16 um, M6 straps every 5.4 um, M7 straps
+every 10.8 um down to the slices' M6 pins, and an M8 and M9 mesh at 10 um pitch.
+It is fed at modelled bump points on M9, every 40 um for each rail.
 
 
 Power
@@ -615,34 +848,34 @@ Power
 
 The static IR drop is at most 3% per rail. The drops of the two levels add, so
 the budget is shared, with 1.0% inside each slice and 2.0% in the top from the
-bumps to the slice power pins. At the typical 0.7 V supply this is
-7 mV and 14 mV. For the analysis each ``fakeram_256x64`` counts 2.2 mW and each
+bumps to the slice power pins. At the 0.63 V of the slow corner this is 6.3 mV
+and 12.6 mV. For the analysis each ``fakeram_256x64`` counts 2.2 mW and each
 ``fakeregfile_32x46`` 0.9 mW, which is 17.6 mW per slice and 72.2 mW of macro
 power in the agent, before the cells' power from the workload.
 
-The top's grid is an M8 and M9 mesh with M7 straps down to the slices' M6
-pins. It is fed at modelled bump points on M9, every 40 um for each rail, which
-gives about 10 x 6 = 60 points per rail on a 395 x 225 um die. The slice takes
-the smaller share because its macros put 17.6 mW into 15,500 um², while the top
-has the mesh from the bumps down to the slice pins.
+The estimate on the placed top gives 1.56% on VDD and 1.74% on VSS (r04). It
+assumes 40 mW per slice and default activity, so it is an estimate only. The
+slice's own analysis has not been run.
 
 
 Budgets
 =======
 
-.. table:: Targets
+.. table:: Targets and figures so far
 
    ===================  ======================================  =========================================
    Item                 Slice                                   Top
    ===================  ======================================  =========================================
-   cells                22,000 planned, 44,000 at most          17,000 planned, 34,000 at most
+   cells                about 8,300 (8,255 synthesized,         about 25,000 (24,794 synthesized,
+                        r02), 44,000 at most                    29,310 placed, r04), 34,000 at most
    macros               8 ``fakeram_256x64``                    2 ``fakeregfile_32x46``
    routing              M1 to M6                                M1 to M7, power on M8 and M9
-   static IR drop       1.0%                                    2.0%
+   static IR drop       1.0%, not yet analysed                  2.0%, 1.74% estimated (r04)
    SLVT                 at most 32% of cells                    at most 32% of cells
-   clock                ``core_clk`` 1.25 ns                    ``core_clk`` 1.25 ns, ``ring_clk`` 10 ns
-   latency                                                      at most 11 cycles, planned 10
-   throughput                                                   at least 1.99 requests per cycle
+   placed setup slack   +119 ps (r02)                           +53 ps (r04)
+   latency                                                      at most 11 cycles, 10 measured
+   throughput                                                   at least 1.99 requests per cycle,
+                                                                1.995 measured
    ===================  ======================================  =========================================
 
 The withdrawn 256x128 shape is not in the technology set-up, and the build

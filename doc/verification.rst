@@ -14,7 +14,7 @@ The testbench runs in Verilator (``--binary --timing``) and in the project's
 simulator. It uses no DPI, writes no files, does not reach inside the design and
 does not override parameters. Each run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` as its last line, and a watchdog fails a run that stops making
-progress. The eleven runs together take less than 40 seconds.
+progress. The twelve runs together take less than 40 seconds.
 
 
 Reference model
@@ -70,9 +70,11 @@ Runs
    * - ``workload``
      - Both channels, slices interleaved, 50% shared reads, 25% ownership reads,
        25% evictions over 4,096 sectors, completions always ready, peers
-       answering 4 cycles after a snoop. Measured after the filter has warmed up.
-     - Sustained rate, printed as ``FIGURE requests_per_cycle``, at least 1.99.
-       The run also gives the activity for power.
+       answering 4 cycles after a snoop. Measured after the filter has warmed up,
+       when about half the requests snoop.
+     - Sustained rate, printed as ``FIGURE requests_per_cycle``, at least 1.99,
+       and the share of requests that snooped. The run also gives the activity
+       for power.
    * - ``latency``
      - Lone requests in every slice on both channels, accepted on even and odd
        edges: forwards, invalidations and back-invalidations.
@@ -80,9 +82,9 @@ Runs
        ``snpP_valid``, printed as ``FIGURE snoop_latency``, at most 11.
    * - ``same_line_sets``
      - Both channels in one cycle on one line, one set, one sector and one slice.
-       Same line back to back on one channel. Same-set lookups read 2, 3, 4 and 6
-       cycles apart. The case of design review R1. A victim whose sector has a
-       forward in flight.
+       Same line back to back on one channel. Same-set requests sent 2 to 6
+       cycles apart, so that their reads fall 2, 4 and 6 edges apart. The case
+       of design review R1. A victim whose sector has a forward in flight.
      - Serial outcome in the stated order, both conflict priorities alternating,
        the bypass result, and no BACK_INVALIDATE before the forward's entry has
        retired.
@@ -129,9 +131,9 @@ Runs
        ingress enable under traffic.
      - Reset values, access types, error responses, busy error, pass-through one
        ring cycle later, ready held low by CONTROL, counters and STATUS.
-   * - ``random``
+   * - ``random``, seeds 1 and 2
      - Random requests of all four commands over few sets, random completion and
-       credit back-pressure, random peer delays.
+       credit back-pressure, random peer delays. Two runs with different seeds.
      - The reference model and every invariant above.
 
 The design review's findings and the runs that cover them are listed in the
@@ -142,24 +144,25 @@ becomes a directed case in one of these runs.
 Figures
 =======
 
-.. table:: Figures printed by the testbench
+.. table:: Figures printed by the testbench, all twelve runs passing on the RTL
 
-   ==========================================  ===========  ================================
-   Line                                        Run          Goal
-   ==========================================  ===========  ================================
-   ``FIGURE requests_per_cycle``               workload     at least 1.99
-   ``FIGURE snoop_latency``                    latency      at most 11
-   ``FIGURE requests_per_cycle_slow_peers``    credits      none, reported
-   ==========================================  ===========  ================================
+   ==========================================  ===========  ================  ==========
+   Line                                        Run          Goal              Measured
+   ==========================================  ===========  ================  ==========
+   ``FIGURE requests_per_cycle``               workload     at least 1.99     1.995
+   ``FIGURE snoop_latency``                    latency      at most 11        10
+   ``FIGURE requests_per_cycle_slow_peers``    credits      none, reported    1.917
+   ==========================================  ===========  ================  ==========
 
-The sign-off reads them as ``bench_requests_per_cycle`` and
-``bench_max_snoop_latency``.
+In the workload run 50.5% of the requests snooped. The sign-off reads the first
+two figures as ``bench_requests_per_cycle`` and ``bench_max_snoop_latency``.
 
 
 Mutants and coverage
 ====================
 
-The sign-off inserts mutants into the RTL and needs the runs to catch 26 of 30
+Mutants and coverage are run by the sign-off command, in the function checks
+that CI runs with the testbench. It inserts mutants into the RTL and needs the runs to catch 26 of 30
 drawn over all modules, and 14 of 20 drawn in control logic (state machines,
 counters, enables, resets and one-bit outputs). Mutants are run from the first
 landing whose testbench passes. Because the checks compare every output that
@@ -168,11 +171,11 @@ priority bit shows as a wrong or missing completion, snoop or response. A
 survivor is answered with a better test, not with an exclusion.
 
 From RTL freeze on, all runs together must reach 90% of the RTL's lines and
-branches. Each exclusion names the module and line and gives its reason.
+branches, as measured by the same command. Each exclusion names the module and line and gives its reason.
 
-The same runs are repeated on the synthesized and on the final netlists, from
-random and all-ones starting states, so the testbench judges no output before
-reset has acted.
+The full sign-off repeats the same runs on the synthesized and on the final
+netlists, from random and all-ones starting states, so the testbench judges no
+output before reset has acted.
 
 
 Scan and reset simulations
@@ -197,11 +200,22 @@ Protocol models
 ``make model`` runs the Murphi models of the message protocol and of the slice
 pipeline outside CI. Each must finish within five minutes. A model that does not
 is reduced, and the Snoop-filter agent specification says what it leaves out.
+The pipeline model covers the read slots and the bypass of design review R10, and
+the message model the upgrade deadlock of R13 with the fabric rules that prevent
+it.
 
 
 Status
 ======
 
-None of the above has been run yet. The testbench, the reference model and the
-two simulations are being written, and the results will be recorded in the run
-table as they come in.
+All twelve runs pass on the RTL, with the figures above. The layout has reached
+placement at both levels (runs r02 and r04 in the run table in ``runs/``).
+
+These have not been run yet:
+
+* routing of either level, so there are no extracted parasitics, DRC, LVS or
+  routed IR drop
+* the full sign-off (``make signoff``), and with it the testbench on the
+  netlists
+* the scan-shift simulation through the 24 chains
+* the four-state reset simulation

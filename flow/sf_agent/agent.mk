@@ -70,3 +70,9 @@ sf_agent-check-floorplan: $(TOP_BUILD)/5_3_place.def
 # The slice's views stand for the slices, so paths into and out of them are judged too.
 sf_agent-early: $(TOP_BUILD)/5_3_place.def $(TOP_SLICE_VIEWS)
 	signoff run signoff/sf_agent.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/sf_agent.early
+
+# Small copies of the layout pictures for the README
+.PHONY: doc-pictures
+doc-pictures: $(TOP_BUILD)/sf_agent_placed.png
+	mkdir -p doc/images
+	convert $(TOP_BUILD)/sf_agent_placed.png -resize 760x doc/images/sf_agent_placed.png

@@ -1,0 +1,22 @@
+====
+Runs
+====
+
+One row for each run that reached a stage worth recording. Slack is at the slow corner (SS, 0.63 V,
+100 C) with the func constraints, 5% derates and 40 ps setup uncertainty. Until the clock tree is
+built, clocks are ideal and wires are estimated from placement. Area is the die area of the level.
+
+.. table::
+
+   =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
+   Run    Commit    Level and stage            WNS (ps)    TNS (ps)   Hold (ps)   Overflow    DRC       Die (um2)    Record
+   =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
+   r01    953fb86   both, synthesis            met         met        not run     not run     not run   not run      r01
+   r02a   (before   sf_slice, placement        -32.8       -1340      not run     0           not run   13,638       r02
+          b5e2bdb)
+   r02b   b5e2bdb   sf_slice, placement        +118.7      0          not run     0           not run   13,638       r02
+   r03    2af1650   sf_agent, placement        -29 to      not kept   not run     829% at     not run   83,813       r03
+                    (development netlist)      -117                               45 um
+   r04    953fb86   sf_agent, placement        +53.4       0          not run     0.1% of     not run   83,813       r04
+                                                                                  die >100%
+   =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========

@@ -1,0 +1,85 @@
+# Snoop-filter agent
+
+The snoop-filter agent tracks which of the eight GPUs of a scale-up switch hold each 128-byte line
+homed at one memory port, and sends the snoops that keep those copies coherent. It takes two
+requests per cycle from the switch fabric, looks them up in four address-interleaved slices of a
+sector snoop filter (256 sets of 8 ways per slice, 4 MB tracked), forwards or invalidates through
+eight peer snoop ports, and completes each request on its own channel. The block is built in ASAP7
+for 800 MHz at the slow corner, as a top level `sf_agent` holding four hardened slices `sf_slice`.
+Each slice holds eight `fakeram_256x64` way macros, and the top holds two `fakeregfile_32x46`
+payload macros, 34 macros in all.
+
+![Top level after placement: four slices in a row, the spine above them, the payload macros and the monitor keep-out](doc/images/sf_agent_placed.png)
+
+The design is **not signed off**. It is synthesized and placed at both levels. Clock trees,
+routing, GDS and the whole sign-off run are still open, and so are the items listed below.
+
+## Targets and results
+
+Figures come from the run named in the last column; `runs/runs.rst` lists every run and its
+commit, and `runs/` holds a record of each.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| Clock `core_clk` at SS, placed, with scan, clock gates, 5% OCV and 40 ps uncertainty | WNS no worse than -62 ps | slice +118.7 ps, top +53.4 ps | r02b, r04 |
+| Clock `core_clk` after routing, SS and FF, both modes | slack not negative | not run | |
+| Ingress-to-snoop latency, uncontended, both edge parities | at most 11 cycles | 10 cycles | bench `+test=latency`, commit cac6767 |
+| Throughput, interleaved workload | at least 1.99 requests per cycle | 1.995 | bench `+test=workload`, commit cac6767 |
+| Ways per slice | 6 to 10, 8 planned | 8 | r01 |
+| Macros | 34 | 34 | r01 |
+| Cells | about 105,000 planned | 57,787 synthesized (corrected plan about 58,000) | r01 |
+| Slice floorplan | about 1:2 at 54% | 79.92 x 170.64 um, 2.17:1, 54% | r02b |
+| Top keep-out, pin sides, macro orientation, chains | as specified | met by the floorplan check | r04 |
+| Static IR drop | 1.0% slice, 2.0% top | top estimate 1.74% at placement, not signed off | r04 |
+| SLVT share | at most 32% | 0% so far (repair uses RVT and LVT) | r04 |
+| Withdrawn 256x128 shape | no instance | none in any netlist, view list or DEF | `make check-macros` |
+| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 caught on the top's draw | listed in `signoff/pending` |
+| Coverage | 90% of lines and branches | met | sign-off coverage group |
+
+## Open items
+
+`signoff/pending` lists every item that is not met yet, with its figure and cause. The largest
+open work is the back end of both levels (clock trees, routing, GDS, sign-off), the survivors of
+the mutation check, and the scan-shift and four-state reset simulations.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing what it needs. It runs the
+project's own checks, both levels' synthesis and layout through placement, the equivalence proof
+of the placed slice, the sign-off command's function groups (lock, design, bench, mutants and
+coverage) and early runs of both levels, and ends with a count of passed and failed steps.
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the CI steps above |
+| `make synth-slice synth-top` | synthesis of each level |
+| `make sf_slice-place sf_slice-views sf_agent-place` | layout stages through placement, and the slice's views for the top |
+| `make equiv-slice` | equivalence of the placed slice netlist with the RTL |
+| `make model` | the Murphi protocol models (outside CI) |
+| `make doc-pictures` | the picture above, from the placed top |
+
+`build/` holds every result and is rebuilt by `make` from the committed files.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which checks the design against the
+specification's limits in `signoff/*.limits.toml`. Synthesis, placement and routing, simulation and
+equivalence run on the team's tools, whose versions, commands and steps are listed in
+`tools/README.rst`. The open tools OpenROAD (pictures), KLayout (GDS), Verilator and Yosys are
+used where those tools are not. The Murphi models need the Debian package `rumur`.
+
+## Repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog of both levels, wrappers in `rtl/lib/`, simulation models of the macros in `rtl/models/` |
+| `tb/` | self-checking testbench and reference model |
+| `model/` | Murphi models of the message protocol and the slice pipeline |
+| `constraints/` | SDC by level and mode |
+| `flow/` | layout stages of both levels |
+| `tools/` | the team's tool settings and scripts |
+| `scripts/` | the project's own checks |
+| `signoff/`, `designs/` | sign-off configurations, the specification's limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review and verification plan |
+| `runs/` | run table and records |
+| `tests/cases/` | inputs that the checks must reject |
