@@ -1,4 +1,4 @@
-# Layout stages of both levels, from the synthesized netlists to the placed databases and the slice's views
+# Layout stages of both levels, from the synthesized netlists to the placed databases, the routed slice and its views
 
 BUILD ?= build
 SLICE_BUILD ?= $(BUILD)/sf_slice
@@ -13,14 +13,20 @@ SLICE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
 	$(PLATFORM_LEF)/fakeram_256x64.lef
 OPENROAD ?= openroad
 
+# Routed slice, which sign-off reads and the views are written from
+SLICE_FINAL_ODB = $(SLICE_BUILD)/8_final.odb
+SLICE_FINAL_DEF = $(SLICE_BUILD)/final.def
+SLICE_FINAL_NETLIST = $(SLICE_BUILD)/final.v
+SLICE_FINAL_GDS = $(SLICE_BUILD)/final.gds
+
 # Slice views for the top
-# The top's synthesis and layout read the placed slice's views in place of the interim view.
+# The top's synthesis and layout read the routed slice's views in place of the interim view.
 SLICE_VIEW_DIR = $(SLICE_BUILD)/views
 SLICE_VIEW_CORNERS = SS TT FF
 SLICE_VIEW := $(SLICE_BUILD)/views/sf_slice_SS.lib
 
-.PHONY: sf_slice-floorplan sf_slice-pdn sf_slice-scan sf_slice-place sf_slice-views sf_slice-picture \
-	sf_slice-check-floorplan sf_slice-early test-check-floorplan
+.PHONY: sf_slice-floorplan sf_slice-pdn sf_slice-scan sf_slice-place sf_slice-cts sf_slice-route sf_slice-final \
+	sf_slice-views sf_slice-picture sf_slice-check-floorplan sf_slice-early sf_slice-signoff test-check-floorplan
 
 # Placed netlist for the equivalence proof, and the steps that CI adds
 SLICE_EQUIV_NETLIST = $(SLICE_BUILD)/5_3_place.v
@@ -30,6 +36,9 @@ sf_slice-floorplan: $(SLICE_BUILD)/2_floorplan.odb
 sf_slice-pdn: $(SLICE_BUILD)/3_pdn.odb
 sf_slice-scan: $(SLICE_BUILD)/4_scan.odb
 sf_slice-place: $(SLICE_BUILD)/5_3_place.def
+sf_slice-cts: $(SLICE_BUILD)/6_cts.odb
+sf_slice-route: $(SLICE_BUILD)/7_2_route.odb
+sf_slice-final: $(SLICE_FINAL_DEF) $(SLICE_FINAL_NETLIST) $(SLICE_FINAL_GDS)
 sf_slice-views: $(SLICE_VIEW_DIR)/sf_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/sf_slice_$(corner).lib)
 sf_slice-picture: $(SLICE_BUILD)/sf_slice_placed.png
 
@@ -68,15 +77,57 @@ $(SLICE_BUILD)/5_1_gpl.odb $(SLICE_BUILD)/5_2_stitched.odb $(SLICE_BUILD)/5_3_pl
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/5_place.log flow/place.tcl
 	$(STAGE_LOG_CHECK) $(SLICE_BUILD)/logs/5_place.log
 
+# Clock tree, setup and hold repair
+$(SLICE_BUILD)/6_cts.stamp: $(SLICE_BUILD)/5_3_place.odb FORCE
+	$(call content_stamp,$< $(SLICE_COMMON) flow/checks.tcl flow/cts.tcl,$(PNR_VERSION))
+
+$(SLICE_BUILD)/6_cts.odb: $(SLICE_BUILD)/6_cts.stamp
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/6_cts.log flow/cts.tcl
+	$(STAGE_LOG_CHECK) $(SLICE_BUILD)/logs/6_cts.log
+
+# Global route with antenna repair, then detailed route
+$(SLICE_BUILD)/7_route.stamp: $(SLICE_BUILD)/6_cts.odb FORCE
+	$(call content_stamp,$< $(SLICE_COMMON) flow/checks.tcl flow/route.tcl,$(PNR_VERSION))
+
+$(SLICE_BUILD)/7_1_grt.odb $(SLICE_BUILD)/7_2_route.odb &: $(SLICE_BUILD)/7_route.stamp
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/7_route.log flow/route.tcl
+	$(STAGE_LOG_CHECK) $(SLICE_BUILD)/logs/7_route.log
+
+# Filler cells, the final DEF and the routed netlist
+
+$(SLICE_BUILD)/8_final.stamp: $(SLICE_BUILD)/7_2_route.odb FORCE
+	$(call content_stamp,$< $(SLICE_COMMON) flow/checks.tcl flow/final.tcl,$(PNR_VERSION))
+
+$(SLICE_FINAL_ODB) $(SLICE_FINAL_DEF) $(SLICE_FINAL_NETLIST) &: $(SLICE_BUILD)/8_final.stamp
+	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/8_final.log flow/final.tcl
+
+# GDS: the platform's cell layouts merged with the routed DEF, the ways left as black boxes
+PLATFORM_GDS = $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+PLATFORM_LAYERS = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+KLAYOUT ?= klayout
+
+$(SLICE_BUILD)/gds.stamp: $(SLICE_FINAL_DEF) FORCE
+	$(call content_stamp,$< flow/merge_gds.py $(SLICE_LEFS) $(PLATFORM_GDS) $(PLATFORM_LAYERS),$(KLAYOUT) -v)
+
+$(SLICE_FINAL_GDS): $(SLICE_BUILD)/gds.stamp
+	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$(SLICE_FINAL_DEF) -rd top_cell=sf_slice \
+		-rd lef_files="$(SLICE_LEFS)" -rd gds_files="$(PLATFORM_GDS)" -rd layer_file=$(PLATFORM_LAYERS) \
+		-rd black_boxes="fakeram_256x64" -rd gds_file=$@ > $(SLICE_BUILD)/logs/9_gds.log 2>&1 \
+		|| { tail -n 20 $(SLICE_BUILD)/logs/9_gds.log; exit 1; }
+
+# Whole sign-off of the slice
+sf_slice-signoff: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_SYNTH_NETLIST)
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sf_slice
+
 # Abstract LEF
-$(SLICE_VIEW_DIR)/abstract.stamp: $(SLICE_BUILD)/5_3_place.odb FORCE
+$(SLICE_VIEW_DIR)/abstract.stamp: $(SLICE_FINAL_ODB) FORCE
 	$(call content_stamp,$< flow/common.tcl flow/sf_slice/settings.tcl flow/sf_slice/abstract.tcl,$(PNR_VERSION))
 
 $(SLICE_VIEW_DIR)/sf_slice.lef: $(SLICE_VIEW_DIR)/abstract.stamp
 	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/6_abstract.log flow/sf_slice/abstract.tcl
 
 # Timing views, one router session for each corner
-$(SLICE_VIEW_DIR)/timing.stamp: $(SLICE_BUILD)/5_3_place.odb FORCE
+$(SLICE_VIEW_DIR)/timing.stamp: $(SLICE_FINAL_ODB) FORCE
 	$(call content_stamp,$< $(SLICE_COMMON) flow/sf_slice/timing_view.tcl,$(PNR_VERSION))
 
 $(SLICE_VIEW_DIR)/sf_slice_%.lib: $(SLICE_VIEW_DIR)/timing.stamp
@@ -136,3 +187,5 @@ test-check-stage: $(SLICE_BUILD)/5_3_place.odb
 	else \
 		echo "PASS: the log check stops an unmatched constraint"; \
 	fi
+
+include flow/checks.mk
