@@ -40,13 +40,19 @@ CI_STEPS := test-checks synth-slice synth-top equiv-slice
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 .PHONY: all ci synth-slice synth-top slice-view equiv-slice check-macros test-checks clean FORCE \
-	signoff-function-slice signoff-function-top
+	signoff-function-slice signoff-function-top check-docs
 
 -include flow/flow.mk model/model.mk
 
 # Sign-off groups that need only the sources
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
-CI_STEPS += signoff-function-slice signoff-function-top
+CI_STEPS += signoff-function-slice signoff-function-top check-docs
+
+# Documents parse without a warning
+check-docs:
+	@for file in doc/*.rst runs/*.rst tools/README.rst; do \
+		python3 -m docutils --halt=warning $$file /dev/null || { echo "FAIL: $$file"; exit 1; }; \
+	done; echo "PASS: every document parses"
 
 signoff-function-slice:
 	signoff run signoff/sf_slice.toml --only $(SIGNOFF_FUNCTION) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sf_slice.function
@@ -61,7 +67,7 @@ ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS) check-macros; do \
 		echo "=== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then \
+		if $(MAKE) --no-print-directory $$step SLICE_VIEW_DB=$(SLICE_BUILD)/5_3_place.odb; then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); \

@@ -19,6 +19,10 @@ SLICE_FINAL_DEF = $(SLICE_BUILD)/final.def
 SLICE_FINAL_NETLIST = $(SLICE_BUILD)/final.v
 SLICE_FINAL_GDS = $(SLICE_BUILD)/final.gds
 
+# Database that the slice's views are written from: the routed one, or the placed one where CI
+# stops the slice at placement (make ci sets SLICE_VIEW_DB to 5_3_place.odb).
+SLICE_VIEW_DB ?= $(SLICE_FINAL_ODB)
+
 # Slice views for the top
 # The top's synthesis and layout read the routed slice's views in place of the interim view.
 SLICE_VIEW_DIR = $(SLICE_BUILD)/views
@@ -120,18 +124,18 @@ sf_slice-signoff: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_SYNTH_NETLIST)
 	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sf_slice
 
 # Abstract LEF
-$(SLICE_VIEW_DIR)/abstract.stamp: $(SLICE_FINAL_ODB) FORCE
+$(SLICE_VIEW_DIR)/abstract.stamp: $(SLICE_VIEW_DB) FORCE
 	$(call content_stamp,$< flow/common.tcl flow/sf_slice/settings.tcl flow/sf_slice/abstract.tcl,$(PNR_VERSION))
 
 $(SLICE_VIEW_DIR)/sf_slice.lef: $(SLICE_VIEW_DIR)/abstract.stamp
-	$(SLICE_STAGE) -log $(SLICE_BUILD)/logs/6_abstract.log flow/sf_slice/abstract.tcl
+	VIEW_DB=$(SLICE_VIEW_DB) $(SLICE_STAGE) -log $(SLICE_BUILD)/logs/6_abstract.log flow/sf_slice/abstract.tcl
 
 # Timing views, one router session for each corner
-$(SLICE_VIEW_DIR)/timing.stamp: $(SLICE_FINAL_ODB) FORCE
+$(SLICE_VIEW_DIR)/timing.stamp: $(SLICE_VIEW_DB) FORCE
 	$(call content_stamp,$< $(SLICE_COMMON) flow/sf_slice/timing_view.tcl,$(PNR_VERSION))
 
 $(SLICE_VIEW_DIR)/sf_slice_%.lib: $(SLICE_VIEW_DIR)/timing.stamp
-	VIEW_CORNER=$* $(SLICE_STAGE) -log $(SLICE_BUILD)/logs/6_view_$*.log flow/sf_slice/timing_view.tcl
+	VIEW_DB=$(SLICE_VIEW_DB) VIEW_CORNER=$* $(SLICE_STAGE) -log $(SLICE_BUILD)/logs/6_view_$*.log flow/sf_slice/timing_view.tcl
 
 # Picture of the placed slice, drawn by OpenROAD from the DEF
 $(SLICE_BUILD)/sf_slice_placed.png: $(SLICE_BUILD)/5_3_place.def flow/sf_slice/picture.tcl

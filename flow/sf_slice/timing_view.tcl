@@ -1,4 +1,4 @@
-# Liberty timing view of the placed slice at one corner (VIEW_CORNER: SS, TT or FF)
+# Liberty timing view of the routed slice at one corner (VIEW_CORNER: SS, TT or FF)
 # Each corner is written in a session of its own, because with several corners loaded the fast view
 # takes the slow clock-to-output, which hides hold misses at the top.
 
@@ -11,9 +11,11 @@ file mkdir $view_dir
 # Constraints without the outside drivers
 # The view would count the clock port's driving cell into every arc.
 set ::timing_view 1
-load_stage [file join $build_dir 5_3_place.odb] $sdc_file
+set ::clock_tree_built 1
+load_stage $::env(VIEW_DB) $sdc_file
+set_propagated_clock [all_clocks]
 
 # View
-# ASAP7 has one set of wire RC, so every corner estimates its wires from the same values.
-estimate_parasitics -placement
+# ASAP7 has one set of extraction rules, so every corner extracts its wires with the same values.
+extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
 write_timing_model -library_name sf_slice_$view_corner -cell_name sf_slice [file join $view_dir sf_slice_$view_corner.lib]
