@@ -68,7 +68,7 @@ sf_agent-check-floorplan: $(TOP_BUILD)/5_3_place.def
 
 # Sign-off's early checks on the placed DEF
 # The slice's views stand for the slices, so paths into and out of them are judged too.
-sf_agent-early: $(TOP_BUILD)/5_3_place.def $(TOP_SLICE_VIEWS)
+sf_agent-early: $(TOP_BUILD)/5_3_place.def $(TOP_SLICE_VIEWS) $(SLICE_VIEW_DIR)/sf_slice_TT.lib
 	signoff run signoff/sf_agent.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/sf_agent.early
 
 # Small copies of the layout pictures for the README
