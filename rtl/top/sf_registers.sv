@@ -84,6 +84,7 @@ module sf_registers
     logic                           inject_arm;
     logic [1:0]                     inject_slice;
     logic                           inject_sent;
+    logic                           inject_settled;
     logic                           inject_waiting;
     logic [COUNTERS-1:0][31:0]      counter;
     logic [COUNTERS-1:0][3:0]       increment;
@@ -238,8 +239,9 @@ module sf_registers
         end
     end
 
-    // Error injection. The slice arms itself one edge after the pulse, so the
-    // first writing result seen two cycles after the pulse carries the error.
+    // Error injection. The slice arms itself one edge after the pulse and loads the
+    // first write from the edge after that, and result_event lags the slice's result
+    // by one edge, so the arm waits three edges before it counts writing results.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             inject_arm <= 1'b0;
@@ -249,10 +251,12 @@ module sf_registers
             inject_slice <= '0;
             inject_valid <= '0;
             inject_sent <= 1'b0;
+            inject_settled <= 1'b0;
             inject_waiting <= 1'b0;
         end else begin
             inject_valid <= '0;
             inject_sent <= |inject_valid;
+            inject_settled <= inject_sent;
             if (write_inject) begin
                 inject_arm <= access_data[0];
                 inject_double <= access_data[1];
@@ -264,7 +268,7 @@ module sf_registers
                     inject_valid <= SLICES'(1) << access_data[15:14];
                 end
             end else begin
-                if (inject_sent) begin
+                if (inject_settled) begin
                     inject_waiting <= 1'b1;
                 end
                 if (inject_waiting & result_event[inject_slice] & write_event[inject_slice]) begin
