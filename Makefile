@@ -129,6 +129,7 @@ check-macros: $(SLICE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
 
 # The withdrawn-macro check must reject its failing case
 test-checks:
+	@mkdir -p $(BUILD)
 	@python3 scripts/check_withdrawn_macro.py tests/cases/withdrawn_macro/netlist.v > $(BUILD)/test_checks.log; \
 	status=$$?; \
 	cat $(BUILD)/test_checks.log; \
