@@ -144,6 +144,7 @@ module sf_agent_tb;
   longint core_release_cycle = -1;
   bit awaiting_ready = 0;
   longint first_ready_cycle = -1;
+  bit accepted_at_first_ready = 0;
   bit ready_after_reset_checked = 0;
   int cpl_ready_percent [2] = '{100, 100};
   bit cpl_hold [2] = '{0, 0};
@@ -152,6 +153,7 @@ module sf_agent_tb;
   logic [63:0] held_data [2] = '{64'd0, 64'd0};
   int both_stalled_cycles = 0;
   int expected_line_winner = 0;
+  int expected_set_winner = 0;
   longint longest_wait [2] = '{0, 0};
   int completed_per_channel [2] = '{0, 0};
 
@@ -232,6 +234,7 @@ module sf_agent_tb;
     if (!in_reset && awaiting_ready && (req0_ready || req1_ready)) begin
       awaiting_ready = 0;
       first_ready_cycle = core_cycle;
+      accepted_at_first_ready = (req0_valid && req0_ready) || (req1_valid && req1_ready);
       if (core_cycle - core_release_cycle < 258) begin
         bench_error($sformatf("cycle %0d: request ready %0d cycles after the core reset pin rose, before the sweep could end",
                               core_cycle, core_cycle - core_release_cycle));
@@ -562,7 +565,8 @@ module sf_agent_tb;
     settle_and_audit("workload", 1);
     rate = real'(end_accepted - start_accepted) / real'(end_cycle - start_cycle);
     $display("FIGURE requests_per_cycle %0.3f", rate);
-    $display("FIGURE snooping_share %0.3f", real'(scoreboard.statistics_snooping) / real'(scoreboard.statistics_requests));
+    $display("workload: share of requests that snooped %0.3f",
+             real'(scoreboard.statistics_snooping) / real'(scoreboard.statistics_requests));
     $display("workload: %0d requests in %0d cycles, %0d snooped, %0d evicted a live sector",
              end_accepted - start_accepted, end_cycle - start_cycle, scoreboard.statistics_snooping,
              scoreboard.statistics_victims);
@@ -629,56 +633,13 @@ module sf_agent_tb;
 
   // Same line on both channels at once, same-set spacing, eviction under a request in flight
   task automatic test_same_line_sets();
-    logic [42:0] shared_line;
-    int commands [4][2] = '{'{CMD_RDO, CMD_RDS}, '{CMD_RDS, CMD_RDS}, '{CMD_RDO, CMD_RDO}, '{CMD_EVICT, CMD_RDO}};
     peers.set_all_delays(3, 6, 2);
 
-    // two requests for one line in one cycle: one order, and the priority alternates
+    // both channels in one cycle, alternately on one line and on two lines of one set;
+    // each kind of conflict alternates its own priority
     for (int k = 0; k < 8; k++) begin
-      longint start;
-      sf_transaction first;
-      sf_transaction second;
-      int winner;
-      shared_line = address_at(k % 4, 40 + k, 7, k % 4);
-      void'(request(k % 2, 5, CMD_RDS, shared_line));
-      wait_settled(300, "same line set-up");
-      void'(request(1 - k % 2, 6, CMD_RDS, shared_line));
-      wait_settled(300, "same line set-up");
-      start = core_cycle + 4;
-      if (commands[k % 4][0] == CMD_EVICT) begin
-        first = request(0, 5, CMD_EVICT, shared_line, start);
-      end else begin
-        first = request(0, 1, commands[k % 4][0], shared_line, start);
-      end
-      second = request(1, 2, commands[k % 4][1], shared_line, start);
-      wait_settled(300, "same line pair");
-      if (first.accept_cycle != second.accept_cycle) begin
-        $display("note: same-line pair accepted at cycles %0d and %0d", first.accept_cycle, second.accept_cycle);
-      end else begin
-        winner = first.retire_rank < second.retire_rank ? 0 : 1;
-        if (winner != expected_line_winner) begin
-          bench_error($sformatf("same-line conflict at cycle %0d went to channel %0d, expected channel %0d",
-                                first.accept_cycle, winner, expected_line_winner));
-        end
-        expected_line_winner = 1 - winner;
-      end
-    end
-
-    // both channels in one cycle on one set: an ownership read that changes the victim
-    for (int k = 0; k < 4; k++) begin
-      longint start;
-      int set_index = 80 + k;
-      for (int w = 0; w < WAYS; w++) begin
-        void'(request(0, w, CMD_RDS, address_at(k, set_index, 20 + w, 0)));
-        if (w != 5) begin
-          void'(request(0, (w + 1) % 8, CMD_RDS, address_at(k, set_index, 20 + w, 0)));
-        end
-      end
-      wait_settled(400, "one-set pair set-up");
-      start = core_cycle + 4;
-      void'(request(k % 2, 7, CMD_RDS, address_at(k, set_index, 40, 1), start));
-      void'(request(1 - k % 2, 4, CMD_RDO, address_at(k, set_index, 22, 0), start));
-      wait_settled(400, "one-set pair");
+      same_line_pair(k);
+      one_set_pair(k);
     end
 
     // both channels in one cycle on one sector and on one slice
@@ -752,6 +713,73 @@ module sf_agent_tb;
     victim_under_forward(3, 102);
     victim_under_forward(0, 103);
     settle_and_audit("same line and sets", 1);
+  endtask
+
+  // The order of two requests of one cycle, from the order in which they retired
+  function automatic int first_channel(sf_transaction zero, sf_transaction one);
+    if (zero.accept_cycle != one.accept_cycle) begin
+      $display("note: pair accepted at cycles %0d and %0d", zero.accept_cycle, one.accept_cycle);
+      return -1;
+    end
+    return zero.retire_rank < one.retire_rank ? zero.channel : one.channel;
+  endfunction
+
+  // two requests for one line in one cycle
+  task automatic same_line_pair(int k);
+    int commands [4][2] = '{'{CMD_RDO, CMD_RDS}, '{CMD_RDS, CMD_RDS}, '{CMD_RDO, CMD_RDO}, '{CMD_EVICT, CMD_RDO}};
+    logic [42:0] shared_line = address_at(k % 4, 40 + k, 7, k % 4);
+    longint start;
+    sf_transaction first;
+    sf_transaction second;
+    int winner;
+    void'(request(k % 2, 5, CMD_RDS, shared_line));
+    wait_settled(300, "same line set-up");
+    void'(request(1 - k % 2, 6, CMD_RDS, shared_line));
+    wait_settled(300, "same line set-up");
+    start = core_cycle + 4;
+    if (commands[k % 4][0] == CMD_EVICT) begin
+      first = request(0, 5, CMD_EVICT, shared_line, start);
+    end else begin
+      first = request(0, 1, commands[k % 4][0], shared_line, start);
+    end
+    second = request(1, 2, commands[k % 4][1], shared_line, start);
+    wait_settled(300, "same line pair");
+    winner = first_channel(first, second);
+    if (winner >= 0) begin
+      if (winner != expected_line_winner) begin
+        bench_error($sformatf("same-line conflict at cycle %0d went to channel %0d, expected channel %0d",
+                              first.accept_cycle, winner, expected_line_winner));
+      end
+      expected_line_winner = 1 - winner;
+    end
+  endtask
+
+  // Two lines of one full set in one cycle: an ownership read that changes the victim
+  task automatic one_set_pair(int k);
+    longint start;
+    int set_index = 80 + k;
+    sf_transaction miss;
+    sf_transaction owner;
+    int winner;
+    for (int w = 0; w < WAYS; w++) begin
+      void'(request(0, w, CMD_RDS, address_at(k % 4, set_index, 20 + w, 0)));
+      if (w != 5) begin
+        void'(request(0, (w + 1) % 8, CMD_RDS, address_at(k % 4, set_index, 20 + w, 0)));
+      end
+    end
+    wait_settled(400, "one-set pair set-up");
+    start = core_cycle + 4;
+    miss = request(k % 2, 7, CMD_RDS, address_at(k % 4, set_index, 40, 1), start);
+    owner = request(1 - k % 2, 4, CMD_RDO, address_at(k % 4, set_index, 22, 0), start);
+    wait_settled(400, "one-set pair");
+    winner = first_channel(miss, owner);
+    if (winner >= 0) begin
+      if (winner != expected_set_winner) begin
+        bench_error($sformatf("conflict of two lines at cycle %0d went to channel %0d, expected channel %0d",
+                              miss.accept_cycle, winner, expected_set_winner));
+      end
+      expected_set_winner = 1 - winner;
+    end
   endtask
 
   task automatic report_spacing(sf_transaction first, sf_transaction second, int spacing);
@@ -843,17 +871,17 @@ module sf_agent_tb;
     // a second request for a line whose first completion is held (R2)
     for (int k = 0; k < 6; k++) begin
       logic [42:0] held_line = address_at(k % 4, 70 + k, 600 + k, 2);
-      int first_channel = k % 2;
-      int second_channel = k < 4 ? 1 - first_channel : first_channel;
-      cpl_hold[first_channel] = 1;
-      held = request(first_channel, 1, CMD_RDS, held_line, core_cycle + 2);
+      int held_channel = k % 2;
+      int other_channel = k < 4 ? 1 - held_channel : held_channel;
+      cpl_hold[held_channel] = 1;
+      held = request(held_channel, 1, CMD_RDS, held_line, core_cycle + 2);
       wait_core(20);
-      void'(request(second_channel, 2, k % 3 == 2 ? CMD_RDS : CMD_RDO, held_line, core_cycle + 2));
-      if (second_channel != first_channel) begin
+      void'(request(other_channel, 2, k % 3 == 2 ? CMD_RDS : CMD_RDO, held_line, core_cycle + 2));
+      if (other_channel != held_channel) begin
         wait_core(30);
       end
       wait_core(25);
-      cpl_hold[first_channel] = 0;
+      cpl_hold[held_channel] = 0;
       wait_settled(400, "second request behind a held completion");
     end
 
@@ -1036,7 +1064,8 @@ module sf_agent_tb;
       lose_entry(s, 24 + s, 6);
       void'(request(1, 5, CMD_RDS, address_at(s, 24 + s, 6, 0)));
       wait_settled(200, "double error read in each slice");
-      settle_and_audit("errors in each slice", 1);
+      settle_and_audit("errors in each slice", 0);
+      expect_model_register(REG_ERROR_LOG, "ERROR_LOG in each slice");
       ring_write(REG_ERROR_STATUS, 32'h3, 0);
     end
     check_registers("errors cleared");
@@ -1158,6 +1187,8 @@ module sf_agent_tb;
     wait_core(500);
     $display("core reset: %0d snoops waiting at the peers, %0d requests outstanding", peers.snoops_waiting(),
              scoreboard.outstanding());
+    fabric.channel[0].idle_percent = 0;
+    fabric.channel[1].idle_percent = 0;
     @(posedge core_clk);
     #(core_period_ns * 0.2);
     core_rst_n = 1'b0;
@@ -1186,6 +1217,8 @@ module sf_agent_tb;
              first_ready_cycle - core_release_cycle, first_ready_cycle);
     if (awaiting_ready) begin
       bench_error("core reset: request ready never returned");
+    end else if (!accepted_at_first_ready) begin
+      bench_error("core reset: no request was taken in the first cycle with ready high");
     end
     wait_core(600);
     fabric.channel[0].generate_requests = 0;

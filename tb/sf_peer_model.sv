@@ -90,8 +90,6 @@ package sf_peer_model_pkg;
     sf_snoop_record response_record [PEERS];
     bit credit_pulse [PEERS];
 
-    int snoops_taken;
-    int responses_sent;
 
     function new(sf_random generator, sf_scoreboard board);
       random = generator;
@@ -106,8 +104,6 @@ package sf_peer_model_pkg;
       for (int i = 0; i < PEERS * SLICES; i++) begin
         holdings[i] = new();
       end
-      snoops_taken = 0;
-      responses_sent = 0;
     endfunction
 
     function void set_delays(int peer_number, int response_min, int response_max, int credit);
@@ -207,7 +203,6 @@ package sf_peer_model_pkg;
       target.credits--;
       target.inbox.push_back(record);
       target.credit_due.push_back(cycle + longint'(target.credit_delay));
-      snoops_taken++;
     endfunction
 
     // Credit pulse sampled by the agent
@@ -260,7 +255,6 @@ package sf_peer_model_pkg;
           response_data[p] = {10'd0, record.data_supplied, 5'(record.entry)};
           response_record[p] = record;
           scoreboard.response_sampled(record, cycle + 1);
-          responses_sent++;
         end
         if (target.credit_due.size() > 0 && target.credit_due[0] <= cycle + 1 && !target.withhold_credits) begin
           void'(target.credit_due.pop_front());

@@ -23,9 +23,7 @@ package sf_ring_driver_pkg;
     // access in progress: 0 none, 1 queued, 2 taken by the node, 3 answered
     int access_state;
     logic [47:0] access_word;
-    longint access_taken_cycle;
     bit access_interrupted;
-    bit access_may_be_dropped;
     bit access_error;
     logic [31:0] access_data;
 
@@ -53,9 +51,7 @@ package sf_ring_driver_pkg;
       reset_edges = 0;
       access_state = 0;
       access_word = 48'd0;
-      access_taken_cycle = -1;
       access_interrupted = 0;
-      access_may_be_dropped = 0;
       access_error = 0;
       access_data = 32'd0;
       busy_answers = 0;
@@ -72,9 +68,7 @@ package sf_ring_driver_pkg;
     function void start_access(bit write, logic [7:0] address, logic [31:0] data);
       access_word = ring_word(node, 0, write, 0, address, write ? data : {8'hA5, address, 16'h3C5A});
       access_state = 1;
-      access_taken_cycle = -1;
       access_interrupted = 0;
-      access_may_be_dropped = 0;
       access_error = 0;
       access_data = 32'd0;
       send_queue.push_back(access_word);
@@ -149,7 +143,6 @@ package sf_ring_driver_pkg;
             expect_busy = 1;
           end else if (access_state == 1 && previous_word == access_word) begin
             access_state = 2;
-            access_taken_cycle = cycle - 1;
             free_slots_waited = 0;
           end else begin
             bench_error($sformatf("ring: testbench sent an unexpected own request 0x%012h", previous_word));
@@ -160,8 +153,6 @@ package sf_ring_driver_pkg;
       end else if (previous_valid && previous_lenient && own_request(previous_word) && access_state == 1 &&
                    previous_word == access_word) begin
         access_state = 2;
-        access_taken_cycle = cycle - 1;
-        access_may_be_dropped = 1;
       end
 
       // the node's output at this edge

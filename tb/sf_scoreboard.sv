@@ -500,7 +500,7 @@ package sf_scoreboard_pkg;
       outcome_t outcome;
       set_state_t state;
       logic [7:0] holders;
-      bit finished;
+      bit head_done;
       if (set_window.hypotheses.size() != 1) begin
         merge(key);
       end
@@ -511,18 +511,18 @@ package sf_scoreboard_pkg;
       while (hypothesis.order.size() > 0 && hypothesis.matched.size() >= PEERS) begin
         head = hypothesis.order[0];
         outcome = hypothesis.outcomes[0];
-        finished = head.completed;
+        head_done = head.completed;
         holders = outcome.victim_valid ? any_line(outcome.victim_presence) : 8'd0;
         for (int p = 0; p < PEERS; p++) begin
           if (holders[p]) begin
             if (hypothesis.matched[p] == null) begin
-              finished = 0;
+              head_done = 0;
             end else if (!hypothesis.matched[p].answered_before(now)) begin
-              finished = 0;
+              head_done = 0;
             end
           end
         end
-        if (!finished) begin
+        if (!head_done) begin
           break;
         end
         state = model.sets[key];
