@@ -52,3 +52,33 @@ set scan_band_height 2.16
 
 # Placement
 set place_density 0.60
+
+# Clock tree
+set port_buffer_cell BUFx2_ASAP7_75t_R
+# The eight ways are clocked from the register tree's leaves, next to their pins in the central band.
+set sram_masters {fakeram_256x64}
+set sram_clock_pin_count 8
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Skew and slew in ps: sign-off holds the port registers within 62 ps (5% of the period) of the mean arrival, and clock pins to 60 ps of slew.
+set clock_max_skew 20
+set clock_max_slew 50
+# Margins in ps; hold keeps about 5 ps for the top's flat timing on top of sign-off's own.
+set cts_setup_margin 20
+set cts_hold_margin 10
+
+# Routing
+# The adjustment is the platform's own; the placed design's trial route used under a fifth of any layer.
+set route_layer_adjustment 0.25
+set route_bottom_layer M2
+set route_top_layer M6
+set route_setup_margin 10
+set route_hold_margin 8
+set antenna_ratio_margin 10
+
+# Filler cells
+# Each gap takes fillers of its neighbours' threshold flavour, so every flavour that the netlist may hold is listed.
+set filler_masters {}
+foreach vt $vt_list {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,0 +1,210 @@
+# Clock tree: buffers on the input ports, one tree for each clock over the registers, each SRAM clock pin hung on the
+# register tree by a buffer of its own, then setup and hold repair.
+# The SRAMs are taken off the clock before the tree is built, because the tree builder would give them a tree of their own
+# that is clocked far earlier than the registers. After the tree the constraints are read again, so that the port budgets
+# count from the mean clock arrival at the registers.
+
+source flow/common.tcl
+source flow/checks.tcl
+set level $::env(LEVEL)
+source flow/$level/settings.tcl
+load_stage [file join $build_dir 5_3_place.odb] $sdc_file
+set report_dir [file join $build_dir reports]
+file mkdir $report_dir
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock ports and their nets
+set clock_ports {}
+set clock_port_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL"} {
+      lappend clock_ports [$bterm getName]
+      lappend clock_port_nets [$bterm getNet]
+    }
+  }
+}
+
+# Input port buffers
+# Every data input whose net reaches a cell other than a buffer or an inverter gets a buffer beside its pin,
+# so that each port sees one known load. Clock ports are left to the tree.
+set core_box [$block getCoreArea]
+set port_buffer_count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL" || $net eq "NULL"
+      || [lsearch -exact $clock_ports $name] >= 0} {
+    continue
+  }
+  set reaches_logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set reaches_logic 1
+    }
+  }
+  if {!$reaches_logic} {
+    continue
+  }
+  set pin_box [$bterm getBBox]
+  set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
+  set y [expr {double(max([$core_box yMin], min([$pin_box yMin], [$core_box yMax] - 1))) / $dbu}]
+  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net
+  incr port_buffer_count
+}
+puts "Port buffers: $port_buffer_count input ports buffered"
+detailed_placement
+
+# SRAM clock pins
+# Every input of an SRAM that sits on the net of a clock port is a clock pin; each is taken off that net here.
+set hung_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [lsearch -exact $sram_masters [$master getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[lsearch -exact $clock_port_nets [$iterm getNet]] >= 0 && [$iterm isInputSignal]} {
+      lappend hung_pins [list $inst [$iterm getMTerm]]
+      $iterm disconnect
+    }
+  }
+}
+puts "Clock tree: [llength $hung_pins] SRAM clock pins taken off the clock nets"
+if {[llength $hung_pins] != $sram_clock_pin_count} {
+  error "expected $sram_clock_pin_count SRAM clock pins, found [llength $hung_pins]"
+}
+
+# Tree
+# Skew is bounded so that the registers on port paths stay near the mean arrival that the port budgets count from.
+# The tree's nets get no non-default rule: with one, timing repair after the tree can stop on the rule (ODB-0445).
+clock_tree_synthesis \
+  -root_buf $clock_root_buffer \
+  -buf_list $clock_buffers \
+  -max_skew $clock_max_skew \
+  -max_slew $clock_max_slew \
+  -apply_ndr none
+
+# Leaf buffers of the tree: the drivers of the nets on register clock pins
+set leaf_buffers {}
+foreach pin [all_registers -clock_pins] {
+  set iterm [$block findITerm [get_full_name $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach candidate [[$iterm getNet] getITerms] {
+    if {[$candidate isOutputSignal] && [lsearch -exact $leaf_buffers [$candidate getInst]] < 0} {
+      lappend leaf_buffers [$candidate getInst]
+    }
+  }
+}
+if {[llength $leaf_buffers] == 0} {
+  error "the clock tree has no leaf buffer"
+}
+
+# Centre of a box
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# One clock buffer for each SRAM clock pin
+# Each copies the nearest leaf buffer and hangs from that buffer's input net, so the SRAM is clocked with its
+# neighbouring registers and its pin sees the sharp edge of a lightly loaded buffer. It is placed just outside
+# the macro's halo beside the pin, and detailed placement legalizes it.
+set sram_index 0
+foreach hung $hung_pins {
+  lassign $hung inst mterm
+  set iterm [$inst getITerm $mterm]
+  lassign [box_centre [$iterm getBBox]] pin_x pin_y
+  set nearest ""
+  set nearest_distance 0
+  foreach leaf $leaf_buffers {
+    lassign [box_centre [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  set parent_net ""
+  foreach leaf_iterm [$nearest getITerms] {
+    if {[$leaf_iterm isInputSignal] && [$leaf_iterm getNet] ne "NULL"} {
+      set parent_net [$leaf_iterm getNet]
+    }
+  }
+  if {$parent_net eq ""} {
+    error "leaf buffer [$nearest getName] has no input net"
+  }
+  set master [$nearest getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  foreach buffer_iterm [$buffer getITerms] {
+    if {[$buffer_iterm isInputSignal]} {
+      $buffer_iterm connect $parent_net
+    } elseif {[$buffer_iterm isOutputSignal]} {
+      $buffer_iterm connect $net
+    }
+  }
+  $iterm connect $net
+  set macro_box [$inst getBBox]
+  lassign [box_centre $macro_box] macro_x macro_y
+  set clearance [expr {round(($macro_halo_x + 0.5) * $dbu)}]
+  if {$pin_x < $macro_x} {
+    set x [expr {[$macro_box xMin] - $clearance - [$master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $clearance}]
+  }
+  $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s/%s on %s from the input net of %s, %.1f um away" [$inst getName] [$mterm getName] \
+    [$buffer getName] [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
+  incr sram_index
+}
+global_connect
+
+# Constraints again, with the built tree
+# The port budgets now count from the registers' mean clock arrival (a reference pin at every corner).
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Timing before repair
+report_clock_skew -digits 1
+report_clock_latency -digits 1 > [file join $report_dir 6_cts_latency.txt]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Setup and hold repair
+# Hold keeps a margin for the flat timing of the top, where a slice's hold read 4 to 6 ps worse than alone,
+# and for the step from placement parasitics to extracted wires.
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -hold -hold_margin $cts_hold_margin
+
+# Legal placement
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+write_db [file join $build_dir 6_cts.odb]
+
+# Timing at both corners
+estimate_parasitics -placement
+report_design_area
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 \
+  > [file join $report_dir 6_cts_setup.txt]
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 \
+  > [file join $report_dir 6_cts_hold.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $report_dir 6_cts_electrical.txt]
