@@ -19,4 +19,5 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
                     (development netlist)      -117                               45 um
    r04    953fb86   sf_agent, placement        +53.4       0          not run     0.1% of     not run   83,813       r04
                                                                                   die >100%
+   r05    0b6b3c8   sf_slice, sign-off         +112.3      0          +11.1 FF    0           0         13,638       r05
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========

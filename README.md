@@ -11,8 +11,9 @@ payload macros, 34 macros in all.
 
 ![Top level after placement: four slices in a row, the spine above them, the payload macros and the monitor keep-out](doc/images/sf_agent_placed.png)
 
-The design is **not signed off**. It is synthesized and placed at both levels. Clock trees,
-routing, GDS and the whole sign-off run are still open, and so are the items listed below.
+The design is **not signed off**. The slice is routed to GDS, and its whole sign-off run is OPEN
+with only the testbench's mutation draw open. The top is synthesized and placed; its clock tree,
+routing, GDS and sign-off are still open, and so are the items listed below.
 
 ## Targets and results
 
@@ -22,7 +23,7 @@ commit, and `runs/` holds a record of each.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Clock `core_clk` at SS, placed, with scan, clock gates, 5% OCV and 40 ps uncertainty | WNS no worse than -62 ps | slice +118.7 ps, top +53.4 ps | r02b, r04 |
-| Clock `core_clk` after routing, SS and FF, both modes | slack not negative | not run | |
+| Clock `core_clk` after routing, SS and FF, both modes | slack not negative | slice setup +112.3 ps at SS, hold +11.1 ps at FF; top not run | r05 |
 | Ingress-to-snoop latency, uncontended, both edge parities | at most 11 cycles | 10 cycles | bench `+test=latency`, commit cac6767 |
 | Throughput, interleaved workload | at least 1.99 requests per cycle | 1.995 | bench `+test=workload`, commit cac6767 |
 | Ways per slice | 6 to 10, 8 planned | 8 | r01 |
@@ -30,10 +31,12 @@ commit, and `runs/` holds a record of each.
 | Cells | about 105,000 planned | 57,787 synthesized (corrected plan about 58,000) | r01 |
 | Slice floorplan | about 1:2 at 54% | 79.92 x 170.64 um, 2.17:1, 54% | r02b |
 | Top keep-out, pin sides, macro orientation, chains | as specified | met by the floorplan check | r04 |
-| Static IR drop | 1.0% slice, 2.0% top | top estimate 1.74% at placement, not signed off | r04 |
-| SLVT share | at most 32% | 0% so far (repair uses RVT and LVT) | r04 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.53% (sign-off); top estimate 1.74% at placement | r05, r04 |
+| SLVT share | at most 32% | 0% at both levels (repair uses RVT and LVT) | `make check-vt-share`, r04 |
+| Scan chains shift end to end | every chain | 4 slice chains, 24 top chains pass | `make scan-shift-slice scan-shift-top` |
+| No unknown control output after reset | four-state simulation | passes on RTL and synthesized top | `make reset-xcheck` |
 | Withdrawn 256x128 shape | no instance | none in any netlist, view list or DEF | `make check-macros` |
-| Mutants | 26 of 30, 14 of 20 in control | 23 of 30 caught on the top's draw | listed in `signoff/pending` |
+| Mutants | 26 of 30, 14 of 20 in control | top 23 of 30 and 20 of 20, slice 24 of 30 and 18 of 20 | listed in `signoff/pending` |
 | Coverage | 90% of lines and branches | met | sign-off coverage group |
 
 ## Open items
@@ -53,7 +56,9 @@ coverage) and early runs of both levels, and ends with a count of passed and fai
 | --- | --- |
 | `make ci` | the CI steps above |
 | `make synth-slice synth-top` | synthesis of each level |
-| `make sf_slice-place sf_slice-views sf_agent-place` | layout stages through placement, and the slice's views for the top |
+| `make sf_slice-final sf_slice-views sf_agent-place` | slice to GDS with its views, then the top through placement |
+| `make sf_slice-signoff` | the whole sign-off of the slice |
+| `make own-checks` | scan shift, four-state reset simulation, SLVT share |
 | `make equiv-slice` | equivalence of the placed slice netlist with the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make doc-pictures` | the picture above, from the placed top |
