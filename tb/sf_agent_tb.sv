@@ -16,6 +16,12 @@ module sf_agent_tb;
 
   localparam int RING_NODE = 5;
   localparam longint RUN_LIMIT_CYCLES = 40000;
+  localparam longint ECC_RUN_LIMIT_CYCLES = 400000;
+
+  // Ready after a reset with every peer idle: the reset ends at the third edge after
+  // the pin rises (E0), lk_ready rises after E0+255, the ingress-open flag is
+  // registered at E0+256 and the ready register at E0+257, sampled at E0+258
+  localparam longint READY_AFTER_RELEASE = 260;
 
   // clocks, resets and test inputs
   logic core_clk = 1'b0;
@@ -134,6 +140,7 @@ module sf_agent_tb;
   bit objects_ready = 0;
 
   string test_name = "workload";
+  longint run_limit_cycles = RUN_LIMIT_CYCLES;
   int seed = 1;
   real core_period_ns = 1.25;
 
@@ -353,8 +360,8 @@ module sf_agent_tb;
 
   // Watchdog
   always @(posedge core_clk) begin
-    if (core_cycle > RUN_LIMIT_CYCLES) begin
-      $display("watchdog: run exceeded %0d core cycles", RUN_LIMIT_CYCLES);
+    if (core_cycle > run_limit_cycles) begin
+      $display("watchdog: run exceeded %0d core cycles", run_limit_cycles);
       $display("BENCH FAIL");
       $finish;
     end
@@ -488,6 +495,9 @@ module sf_agent_tb;
     wait_core(300);
     if (awaiting_ready) begin
       bench_error("request ready did not rise after the power-on sweep");
+    end else if (first_ready_cycle - core_release_cycle != READY_AFTER_RELEASE) begin
+      bench_error($sformatf("request ready first sampled %0d edges after the core reset pin rose, expected %0d",
+                            first_ready_cycle - core_release_cycle, READY_AFTER_RELEASE));
     end
   endtask
 
@@ -713,6 +723,30 @@ module sf_agent_tb;
     victim_under_forward(3, 102);
     victim_under_forward(0, 103);
     settle_and_audit("same line and sets", 1);
+
+    victim_by_sharers();
+  endtask
+
+  // Fewest sharers in every way of every slice: the ways below way w have five
+  // sharers, way w four and the ways above it three, so the victim is way w+1 (way 7
+  // when w is 7) and its GPUs get the back-invalidations
+  task automatic victim_by_sharers();
+    int set_index;
+    int sharers;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int w = 0; w < WAYS; w++) begin
+        set_index = 160 + w;
+        for (int v = 0; v < WAYS; v++) begin
+          sharers = v < w ? 5 : (v == w ? 4 : 3);
+          for (int gpu = 0; gpu < sharers; gpu++) begin
+            void'(request(0, sharers == 3 ? 4 + gpu : gpu, CMD_RDS, address_at(s, set_index, 700 + v, gpu % 4)));
+          end
+        end
+        void'(request(0, 7, CMD_RDS, address_at(s, set_index, 800, 0)));
+      end
+      wait_settled(2000, "victim by sharer count");
+    end
+    settle_and_audit("victim by sharer count", 1);
   endtask
 
   // The order of two requests of one cycle, from the order in which they retired
@@ -1040,6 +1074,32 @@ module sf_agent_tb;
     fabric.channel[1].generate_requests = 0;
     $display("FIGURE requests_per_cycle_slow_peers %0.3f", rate);
     settle_and_audit("slow peers", 1);
+
+    slice_entries_full(3);
+  endtask
+
+  // Six snooping transactions of one slice at once with slow peers, and a seventh that
+  // waits for an entry
+  task automatic slice_entries_full(int slice);
+    logic [31:0] status;
+    peers.set_all_delays(2, 4, 1);
+    for (int i = 0; i < 7; i++) begin
+      void'(request(i % 2, i, CMD_RDS, address_at(slice, 40 + i, 950 + i, i % 4)));
+    end
+    wait_settled(400, "full slice set-up");
+    wait_credits_home(100);
+    peers.set_all_delays(260, 260, 1);
+    for (int i = 0; i < 7; i++) begin
+      void'(request(i % 2, 7, i % 3 == 0 ? CMD_RDO : CMD_RDS, address_at(slice, 40 + i, 950 + i, i % 4)));
+    end
+    wait_core(40);
+    ring_read(REG_STATUS, status);
+    if (status[12:8] != 5'd6 || status[1]) begin
+      bench_error($sformatf("STATUS 0x%08h with one slice's six entries in use and peers busy", status));
+    end
+    wait_settled(2000, "full slice");
+    peers.set_all_delays(2, 4, 1);
+    settle_and_audit("full slice", 1);
   endtask
 
   // Single- and double-bit errors injected through INJECT
@@ -1147,6 +1207,99 @@ module sf_agent_tb;
     void'(request(1, 3, CMD_RDS, address_at(slice, set_index, 99, 0)));
     wait_settled(200, "victim error allocation");
     settle_and_audit("double-bit error in the victim", 1);
+
+    ecc_inject_settings();
+    ecc_every_way();
+  endtask
+
+  // Every way of every slice: single-bit errors at many codeword bits, the error log's
+  // way field, and a double-bit error that frees the way. The set of way w holds live
+  // entries in ways 0 to w-1, so its sector is allocated to way w, and ownership reads
+  // that alternate between GPUs 0 and 1 rewrite way w and check it on the next read.
+  task automatic ecc_every_way();
+    int set_index;
+    int gpu;
+    logic [15:0] log_value;
+    sf_transaction last [SLICES];
+    for (int w = 0; w < WAYS; w++) begin
+      set_index = 64 + w;
+
+      // lower ways live, then the sector under test in way w
+      for (int s = 0; s < SLICES; s++) begin
+        for (int v = 0; v < w; v++) begin
+          void'(request(0, 2, CMD_RDS, address_at(s, set_index, 500 + v, 1)));
+        end
+        void'(request(0, 0, CMD_RDS, address_at(s, set_index, 600, 0)));
+      end
+      wait_settled(400, "error sweep set-up");
+
+      // error log of a lone corrected error in way w
+      for (int s = 0; s < SLICES; s++) begin
+        ring_write(REG_ERROR_STATUS, 32'h3, 0);
+        arm_injection(s, 0, 3 + w, 0);
+        void'(request(0, 1, CMD_RDO, address_at(s, set_index, 600, 0)));
+        wait_settled(200, "error log write");
+        void'(request(0, 0, CMD_RDO, address_at(s, set_index, 600, 0)));
+        wait_settled(200, "error log read");
+        log_value = {1'b1, 1'b0, 2'(s), 4'(w), 8'(set_index)};
+        expect_register(REG_ERROR_LOG, {16'd0, log_value}, "ERROR_LOG of a corrected way");
+      end
+      ring_write(REG_ERROR_STATUS, 32'h3, 0);
+
+      // single-bit errors at each of the 64 codeword bits
+      gpu = 0;
+      for (int s = 0; s < SLICES; s++) begin
+        last[s] = null;
+      end
+      for (int column = 0; column < 64; column++) begin
+        gpu = 1 - gpu;
+        for (int s = 0; s < SLICES; s++) begin
+          while (last[s] != null && !(last[s].accepted && core_cycle > last[s].accept_cycle + 16)) begin
+            @(negedge core_clk);
+          end
+          arm_injection(s, 0, column, 0);
+          last[s] = request(0, gpu, CMD_RDO, address_at(s, set_index, 600, 0));
+        end
+      end
+      wait_settled(400, "single errors in every bit");
+      for (int s = 0; s < SLICES; s++) begin
+        void'(request(0, 1 - gpu, CMD_RDO, address_at(s, set_index, 600, 0)));
+      end
+      wait_settled(400, "last single error read");
+      ring_write(REG_ERROR_STATUS, 32'h3, 0);
+
+      // double-bit error in line 0's presence: the way is free for the next lookup
+      for (int s = 0; s < SLICES; s++) begin
+        arm_injection(s, 1, 24 + 3, 24 + 4);
+        void'(request(0, gpu, CMD_RDO, address_at(s, set_index, 600, 0)));
+        wait_settled(200, "double error write");
+        lose_entry(s, set_index, 600);
+        void'(request(0, 2, CMD_RDS, address_at(s, set_index, 600, 0)));
+        wait_settled(200, "double error read");
+      end
+      settle_and_audit("errors in every way", 0);
+      ring_write(REG_ERROR_STATUS, 32'h3, 0);
+    end
+    check_registers("errors in every way");
+  endtask
+
+  // INJECT settings written without the arm, then two arms in a row with other bits
+  task automatic ecc_inject_settings();
+    int slice = 1;
+    int set_index = 90;
+    ring_write(REG_INJECT, {16'd0, 2'(slice), 6'd21, 6'd20, 1'b1, 1'b0}, 0);
+    expect_model_register(REG_INJECT, "INJECT written without the arm");
+    void'(request(0, 0, CMD_RDS, address_at(slice, set_index, 70, 0)));
+    wait_settled(200, "write without the arm");
+    arm_injection(slice, 0, 9, 0);
+    void'(request(0, 1, CMD_RDO, address_at(slice, set_index, 70, 0)));
+    wait_settled(200, "first arm");
+    arm_injection(slice, 0, 40, 0);
+    void'(request(0, 0, CMD_RDO, address_at(slice, set_index, 70, 0)));
+    wait_settled(200, "second arm");
+    void'(request(0, 1, CMD_RDO, address_at(slice, set_index, 70, 0)));
+    wait_settled(200, "read after two arms");
+    settle_and_audit("injection settings", 1);
   endtask
 
   task automatic arm_injection(int slice, bit double_bit, int bit_a, int bit_b);
@@ -1284,6 +1437,7 @@ module sf_agent_tb;
     fabric.channel[1].generate_requests = 0;
     foreign_traffic = 0;
     settle_and_audit("ring reset", 1);
+    ring_reset_keeps_toggle();
 
     // core reset while the node performs a write of CONTROL
     start_and_wait_sampled(1, REG_CONTROL, 32'd0);
@@ -1317,6 +1471,30 @@ module sf_agent_tb;
     void'(request(0, 1, CMD_RDS, address_at(0, 9, 9, 0)));
     void'(request(1, 2, CMD_RDS, address_at(1, 9, 9, 0)));
     settle_and_audit("core reset during a ring access", 1);
+  endtask
+
+  // A ring reset alone between accesses, after an odd and after an even number of
+  // accesses. The last access armed INJECT; it must not be performed again.
+  task automatic ring_reset_keeps_toggle();
+    logic [31:0] data;
+    for (int k = 0; k < 2; k++) begin
+      if (k == 1) begin
+        ring_read(REG_ID, data);
+      end
+      arm_injection(1, 0, 58, 0);
+      void'(request(0, 3, CMD_RDS, address_at(1, 50 + k, 44, 0)));
+      wait_settled(200, "injection before a ring reset");
+      wait_ring(4);
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      wait_ring(8);
+      ring_rst_n = 1'b1;
+      wait_ring(40);
+      expect_model_register(REG_INJECT, "INJECT after a ring reset alone");
+      void'(request(0, 4, CMD_RDS, address_at(1, 50 + k, 44, 0)));
+      wait_settled(200, "lookup after a ring reset alone");
+      settle_and_audit("ring reset alone between accesses", 1);
+    end
   endtask
 
   // Every register through the ring
@@ -1496,6 +1674,9 @@ module sf_agent_tb;
     fabric = new(random, scoreboard, peers);
     ring = new(RING_NODE);
     ring.trace = $test$plusargs("ring_trace");
+    if (test_name == "ecc") begin
+      run_limit_cycles = ECC_RUN_LIMIT_CYCLES;
+    end
     objects_ready = 1;
     $display("test %s, seed %0d, core period %0.3f ns", test_name, seed, core_period_ns);
     run_test();
