@@ -31,7 +31,7 @@ models are run by ``make model``.
      - serious
      - The result stage also matches each result's line against the table, and a
        result that matches waits until that entry retires.
-     - ``same_line_sets``, pipeline model
+     - ``same_line_sets``, message model M1, pipeline model M2
    * - R2
      - A miss's entry turned into its victim's back-invalidation entry. With
        ``cpl0_ready`` low, a later ownership read of the same line invalidated the
@@ -40,7 +40,7 @@ models are run by ``make model``.
      - serious
      - Entries are allocated at the result only for transactions with snoops.
        Peers hold a snoop for a line whose completion they have not yet received.
-     - ``backpressure``, message model
+     - ``backpressure``, message model M3
    * - R3
      - Four results without snoops on one channel met one payload read port. All
        four entries retired, one was reallocated during 20 cycles of completion
@@ -48,7 +48,7 @@ models are run by ``make model``.
      - serious
      - Transactions without snoops carry their payload through the slice and take
        no entry. An entry retires only after its completion has read the payload.
-     - ``backpressure``
+     - ``backpressure``, message model M4
    * - R4
      - GPUs 0 and 1 on channel 0 and GPU 4 on channel 1 take turns at ownership
        of one line. With channel 0 first on every tie, channel 1 never moves.
@@ -64,7 +64,7 @@ models are run by ``make model``.
      - A slice reads on the first edge not taken by a write. The bypass covers
        read spacings of 2, 3 and 4, and edge *r*\ +5 is the write. The slot rule
        was changed again by R10.
-     - ``latency`` on both edge parities, pipeline model
+     - ``latency`` on both edge parities, pipeline model M9
    * - R6
      - With every request holding an entry from admission, the workload needed 24
        to 26 entries on average and capped throughput near 1.83 to 1.96 requests
@@ -115,9 +115,9 @@ Later findings
 ==============
 
 Four later findings changed the architecture after the RTL and layout work had
-begun. They came from simulation, the Murphi models and placement. R10 was seen
-in a simulation of the slice, R12 in the placement of the top and R13 in the
-message model. Each changed design was checked again against the
+begun. They came from simulation, the RTL, the Murphi models and placement. R10 was
+seen in a simulation of the slice, R11 while the top's RTL was written, R12 in
+the placement of the top and R13 in the message model. Each changed design was checked again against the
 requirements in the same way, by working the failing case and the budgets through
 it.
 
@@ -139,7 +139,7 @@ it.
      - A read is never 1, 3 or 5 edges after an earlier read, so reads within six
        edges share one parity and a lookup waits at most one edge. The bypass
        then covers spacings of 2 and 4.
-     - ``workload`` (1.995 per cycle), pipeline model
+     - ``workload`` (1.995 per cycle), pipeline model M8 and M10
    * - R11
      - Each of the four result-queue heads was matched against all 24 entries,
        although a line only ever matches entries made by its own slice, so three
@@ -167,7 +167,106 @@ it.
        INVALIDATE to that GPU is held by the hold rule, while the RDO waits at
        ingress for that older entry to retire, so neither moves.
      - serious
-     - The fabric rules of the interface: one request per line per GPU at a
-       time, reads only for lines the GPU does not hold, lines dropped only by
-       EVICT, and the hold rule only while a read is outstanding.
-     - message model
+     - The fabric rules of the interface. A GPU has one request per line at a
+       time, reads only lines it does not hold and makes no upgrades. It holds a
+       snoop only while its RDS or RDO of the line is outstanding, and only if
+       the snoop names that line. A GPU evicting the line answers at once.
+     - message model M5, M6 and M7, ``random``
+
+
+Model counterexamples
+=====================
+
+Each rule that the Murphi models forced was removed in turn, and the model then
+gave the failing case below. The models and their sizes are described in the
+Snoop-filter agent specification, section Model checking. M5 to M7 break rules
+of the peers, which the testbench's GPUs obey, so no run can send those cases.
+The random runs check the agent with GPUs that follow the rules as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 10 55 12 18
+
+   * - ID
+     - Model
+     - Rule removed and failing case
+     - Check failed
+     - Covered by
+   * - M1
+     - message
+     - The result stage ignores back-invalidation entries (R1). GPU 1 holds X
+       shared. GPU 0's RDS of a line in the other sector evicts X's sector, and
+       GPU 2's RDO of X is admitted before that result makes its entry, misses
+       and reallocates the sector. GPU 2 completes exclusive while GPU 1 still
+       holds X.
+     - single writer
+     - ``same_line_sets``
+   * - M2
+     - pipeline
+     - The same rule (R1). Lookups captured at edges 1, 3, 5 and 7 are for
+       sector 1, sector 2, sector 0 (evicting sector 1) and sector 1 again. The
+       fourth takes the third's word through the two-edge bypass and misses. It
+       is granted at edge 13 while the back-invalidation made at edge 11 is
+       outstanding.
+     - grant
+     - ``same_line_sets``
+   * - M3
+     - message
+     - The peer answers at once (R2). GPU 1's RDS of X completes from its result
+       with the completion held back. GPU 2's RDO of X invalidates GPU 1, which
+       answers at once and later installs X untracked.
+     - presence
+     - ``backpressure``
+   * - M4
+     - message
+     - A line entry is freed at its last response (R3). GPU 2 holds X. GPU 0's
+       RDO of X takes entry 1 and invalidates GPU 2, and entry 1 is freed at
+       GPU 2's answer. GPU 1's RDS of X takes entry 1 for its forward, the
+       completion read sends GPU 1's payload, and GPU 0 never completes.
+     - progress
+     - ``backpressure``
+   * - M5
+     - message
+     - Upgrades (R13). GPU 2 holds X shared and GPU 1's RDS of X forwards from
+       it. GPU 2 sends an RDO of X and holds the forward, and the RDO waits at
+       ingress behind that entry. With the hold limited to lines not held
+       instead, GPU 1 holds X shared and its RDO completes exclusive with the
+       completion in flight. GPU 2's RDO invalidates GPU 1, which answers and
+       later installs X exclusive.
+     - progress, then presence
+     - ``random``
+   * - M6
+     - message
+     - A GPU evicting a line holds its snoops. GPU 2 holds X and a forward to it
+       is queued. GPU 2 sends EVICT of X and holds the forward, and the EVICT
+       waits at ingress behind the forward's entry.
+     - progress
+     - ``random``
+   * - M7
+     - message
+     - A back-invalidation is held for any line of its sector. GPU 2 holds line 1
+       of sector V, and a miss back-invalidates V. GPU 2 sends an RDS of line 0
+       of V, holds the back-invalidation and waits at ingress on its entry.
+     - progress
+     - ``random``
+   * - M8
+     - pipeline
+     - The slot rule of R5 (R10). Lookups captured at edges 1, 4, 6, 8 and 10
+       read at 2, 5, 8 and 11. The fifth arrives while the fourth still waits,
+       and the slice then reads every third edge, 1.33 requests per cycle for
+       four slices.
+     - slots
+     - ``workload``
+   * - M9
+     - pipeline
+     - Fixed read parity (R5). An idle slice that captured a lookup on the other
+       parity reads an edge late.
+     - idle read
+     - ``latency``
+   * - M10
+     - pipeline
+     - A bypass into the compare only. Lookups of one sector captured at edges 1,
+       3 and 7 read at 2, 4 and 8. The third reads four edges after the second
+       and misses its write at edge 9.
+     - bypass
+     - ``same_line_sets``

@@ -144,11 +144,13 @@ snoop takes one credit. ``snpP_valid`` is high for one cycle per snoop, and
 snoops to one peer may follow each other in consecutive cycles. Each one-cycle
 pulse on ``snpP_credit`` returns one credit.
 
-Responses have no ready either, because every response has its entry waiting for
-it. ``rspP_valid`` is high for one cycle per response. A peer may send a
-response and return a credit in the same cycle. A response whose entry is not
-waiting for that peer is counted against the peer's outstanding snoops and
-otherwise dropped.
+Responses have no ready either. ``rspP_valid`` is high for one cycle per
+response, and a peer may send a response and return a credit in the same cycle.
+In normal operation every response finds its entry waiting for it, because a
+line entry retires only after its completion has read the payload and a
+back-invalidation entry only at its last response. Only after a core reset alone
+can a response find no entry. It is then counted against the peer's outstanding
+snoops and dropped (section A response and a reset).
 
 
 Transactions
@@ -321,16 +323,33 @@ have no order between them.
 Requirements on the fabric and the peers
 ========================================
 
-The agent relies on the following. The testbench's fabric and peers obey them.
+The agent relies on the following. The testbench's fabric and peers obey every
+rule that concerns the ports. The testbench carries no line data, so the rules
+on data are checked by the message model alone.
 
 * A GPU has at most one request outstanding for a line, from the transfer of the
   request to the arrival of its completion.
-* A GPU sends RDS or RDO only for a line it does not hold, and drops a line only
-  by an EVICT, which it sends after dropping its copy.
-* A GPU that has an RDS or RDO outstanding for a line holds every snoop for that
-  line, including a BACK_INVALIDATE whose mask covers the line, until that
-  request's completion has arrived. It answers every other snoop without waiting
-  for its own requests.
+* A GPU sends RDS or RDO only for a line it does not hold, and EVICT only for a
+  line it holds. There are no upgrades. A GPU that holds a line shared and needs
+  it exclusive sends an EVICT and then, after the EVICT's completion, an RDO.
+* An EVICT is a clean drop. The GPU writes back a modified copy and drops the
+  line before it sends the EVICT.
+* A GPU holds a snoop only while it waits for the completion of an RDS or RDO,
+  and only if the snoop names that request's line: a FORWARD or INVALIDATE of
+  the line, or a BACK_INVALIDATE whose mask covers it. It holds such a snoop
+  until that completion has arrived, and answers every other snoop without
+  waiting for its own requests.
+* A GPU whose EVICT of a line is outstanding answers snoops for that line at
+  once. It answers a FORWARD without data (response bit 5 at 0).
+* A GPU that answers a FORWARD from an exclusive copy writes the line back and
+  keeps a shared copy. A GPU that drops an exclusive copy on an INVALIDATE or
+  BACK_INVALIDATE writes it back.
+* Data that a peer forwards reaches the requester, and data that it writes back
+  reaches memory, no later than its response reaches the agent.
+* For a completion with status 0 or 1 and forwarded 0, the fabric reads the line
+  from memory after it has taken the completion. The agent sends it only after
+  the transaction's last response and, for a miss, after any back-invalidation
+  of the line's sector has retired, so memory then holds every write-back.
 * A peer answers every snoop with exactly one response, carrying the snoop's
   entry, in any order and after any delay.
 * A peer returns one credit for every snoop it has taken, with one pulse of
@@ -343,9 +362,14 @@ The agent relies on the following. The testbench's fabric and peers obey them.
 The hold rule is needed because a completion and a later snoop for the same line
 travel on different paths. Without it, a GPU could answer an INVALIDATE for a
 line it has not yet received, and then cache the line without the filter's
-knowledge. The first two rules keep the hold rule free of deadlock. A GPU that
-held a line while it asked for it again could hold a snoop that an older
-transaction needs, while its own request waits for that transaction.
+knowledge. The rule is kept this narrow because a request waits at ingress while
+its line or sector has a pending entry. A GPU that held a snoop for a line it
+holds, for a line it is evicting, or for another line of a back-invalidated
+sector would keep back the response that an older entry needs, while its own
+request waits for that entry. Upgrades are excluded even with the narrow rule.
+A GPU that held a line shared could otherwise answer another GPU's INVALIDATE
+while the completion of its own RDO is in flight, and then install the line
+exclusive without the filter's knowledge.
 
 
 Register ring

@@ -161,10 +161,11 @@ Read slots
 ----------
 
 A read is never 1, 3 or 5 edges after an earlier read. Edge r+5 is the write of
-the read at r, so all reads within six edges share one parity. A lookup taken at
-L reads at L+1 unless a read took place at L, L-2 or L-4, and then it reads at
-L+2. A lookup every two cycles thus waits at most one edge, and an idle slice
-reads at L+1 whatever the parity of L.
+the read at r, so all reads within six edges share one parity. Edge r+5 is kept
+free of reads even when the lookup writes nothing (an EVICT that misses, or the
+reserved command). A lookup taken at L reads at L+1 unless a read took place at
+L, L-2 or L-4, and then it reads at L+2. A lookup every two cycles thus waits at
+most one edge, and an idle slice reads at L+1 whatever the parity of L.
 
 The rule first adopted after design review R5 (read at the first edge not taken
 by a write, reads at least two edges apart) falls into reading every third edge
@@ -417,8 +418,10 @@ keep separate priority bits, and channel 0 wins both after a reset.
 A slice gets a lookup only if its ``lk_ready`` is high, it got none in the
 previous cycle and it holds a credit. Each slice has 6 credits, equal to its
 result-queue depth. A credit is taken at dispatch and returned when the result
-leaves its queue. CONTROL bit 0 acts only on ``reqC_ready``, so requests already
-taken are still dispatched.
+leaves its queue. A slice needs at least four places, counting results held and
+lookups not yet at the result stage, to take a lookup every two cycles, and with
+three it cannot (pipeline model, section Model checking). CONTROL bit 0 acts
+only on ``reqC_ready``, so requests already taken are still dispatched.
 
 Pending table
 -------------
@@ -460,6 +463,10 @@ victim, matches an entry, while its lane has no free entry, or while its
 completion queue or one of its target peer queues has no room. A victim-sector
 match holds the whole result, including the miss's own completion, which is
 stricter than the first architecture, which held only the back-invalidations.
+The message model releases held back-invalidations once no line entry of their
+sector still waits for a response. Holding the whole result until that entry
+retires, as the design does, adds only the wait for its payload read, which
+depends on nothing but room in the completion queue.
 
 Each channel has two grants per cycle. Grant 1 goes round robin over the
 channel's ready heads, preferring heads that take an entry. At one edge it
@@ -473,8 +480,10 @@ equal to the command.
 
 The line match covers a lookup admitted before an older transaction on its line
 reached the table, and in particular a lookup that misses because an older
-lookup has just evicted its sector. An entry made by one result is matched by the
-next result of the same slice in the following cycle.
+lookup has just evicted its sector. The matches use the table as registered at
+the previous edge. An entry made by one result is matched by the next result of
+the same slice in the following cycle, and an entry that retires at one edge
+stops matching from the next.
 
 A result waits only for a free entry or for room in a completion queue or a peer
 queue. Entries are freed by responses, completion queues drain as the fabric
@@ -523,35 +532,126 @@ after their event. The register map and the counters' events are in the
 Snoop-filter agent interface, section Registers.
 
 
-Ordering and the protocol models
-================================
+Model checking
+==============
 
-The ordering rules above, together with the peers' rules, keep every GPU's view
-coherent:
+The message protocol and the slice pipeline are checked in Murphi by ``make
+model``, outside CI. Each model is compiled with ``-O2 -mcx16``, run on four
+threads and stopped after five minutes. Together they check the ordering rules
+of the top and the peers' rules in the Snoop-filter agent interface, section
+Requirements on the fabric and the peers.
 
-* A request that meets a pending entry on its line or sector waits at ingress,
-  or at the result stage if it was admitted before the entry existed.
-* A back-invalidation, with the miss that caused it, is held while any entry on
-  its sector is valid.
-* A GPU that has a read outstanding for a line holds every snoop for that line
-  until the read's completion arrives, because a completion and a later snoop
-  travel on different paths.
+The message model has three GPUs that send RDS, RDO and EVICT on both request
+channels, a filter of one set with one way, sectors of two lines and a pending
+table of two entries. With one way, every allocation of a second sector
+back-invalidates the first. A lookup updates the filter when it is admitted, in
+admission order, which the bypass makes exact. Its result then waits in the
+result queue for the result stage, so the window between lookup and result is
+kept. Snoops to one peer arrive and are answered in order, so a held snoop holds
+back the snoops behind it. Responses of different peers reach the table in any
+order, and completions travel on their own path, unordered against snoops. A GPU
+stores to a line as soon as it is granted it exclusive. A message that a state
+does not expect is an error, for example a snoop to a GPU that neither holds nor
+evicts the line, a completion without a request, or a response for an entry that
+is not waiting for it.
 
-The hold rule alone deadlocks on an upgrade. A GPU that holds a line shared and
-sends RDO would hold an older transaction's INVALIDATE, while its RDO waits at
-ingress for that older entry to retire (design review R13). The interface
-therefore also requires that a GPU has one request per line at a time, reads
-only lines it does not hold and drops lines only by EVICT, and the hold rule
-applies only while a read is outstanding.
+The pipeline model follows one slice edge by edge, with one set of two ways,
+three sectors of one line each and two GPUs. At any edge that does not follow
+the previous capture, the checker may start a lookup. Lookups read and bypass by
+the rules of section Slice and write at r+5, their results enter a result queue
+of four at r+4, the result stage takes one per edge, and each of the two table
+entries retires at an edge that the checker chooses.
 
-The message protocol and the slice pipeline are model-checked in Murphi
-(``make model``). The message model has three GPUs that obey the peers' rules,
-both request channels, one set of one way whose sector has two lines, a pending
-table of two entries and the result queue, and a message that a state does not
-expect is an error. The pipeline model follows one slice edge by edge with two
-ways, the read slots above, the bypass, the result stage and a table of two
-entries. Both check ownership, data, order and deadlock. Each counterexample
-becomes a testbench case.
+.. list-table:: Checks
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Model
+     - Check
+     - Holds when
+   * - message
+     - single writer
+     - no GPU holds a line while another holds it exclusive
+   * - message
+     - data
+     - every copy is current, and memory is current while no GPU holds the line
+       exclusive
+   * - message
+     - presence
+     - the filter, the results still queued and the entries waiting for a GPU's
+       response cover every GPU that holds a line or has an admitted read of it
+   * - message
+     - order
+     - one line entry per line, one back-invalidation per sector, and no
+       back-invalidation in flight beside line snoops of its sector
+   * - message
+     - progress
+     - while a request is pending, some step of the agent or a peer is enabled
+   * - pipeline
+     - bypass
+     - at its compare, every lookup sees each way as the macro holds it after
+       all older writes
+   * - pipeline
+     - slots
+     - no read and write on one edge, no lookup waits more than one edge, and no
+       lookup arrives while the lookup register still waits
+   * - pipeline
+     - idle read
+     - an idle slice reads on the edge after the capture, on either parity
+       (design review R5)
+   * - pipeline
+     - grant
+     - no line is granted while a back-invalidation or line snoop on its sector
+       is in the table (design review R1)
+
+Without new requests every step of the message model consumes a message, a
+queue place or a held flag, so its progress check shows freedom from deadlock,
+not from starvation.
+
+.. table:: Model runs (``make model``, four threads)
+
+   ==========  ==========  ===========  ==========  ==========
+   Model       States      Rules fired  Time        Result
+   ==========  ==========  ===========  ==========  ==========
+   message     5,158,943   20,603,170   186 s       no error
+   pipeline    7,351,042   33,492,208   92 s        no error
+   ==========  ==========  ===========  ==========  ==========
+
+The whole ``make model`` took 5 min 08 s with compiling.
+
+The message model allows at most two requests outstanding at once, and one per
+GPU. With more it passed 60 million states in 35 minutes, so it was cut down to
+two. A response reaches the table in the step in which the peer answers. The
+model has no snoop credits, because two entries give at most two snoops per
+peer, below the four credits. It leaves out the payload macro ports, channel
+fairness and starvation (design review R4), resets (R7, R8), ECC errors and the
+reserved command.
+
+The pipeline model leaves out ownership reads, which differ from shared reads
+only in the word written, more ways and GPUs, ECC, injection, the sweep, the
+other slices and the four-head match of the result stage. Its lookups enter
+without the ingress match, so the result-stage match alone must keep order. A
+bypassed way is replaced at the older lookup's write edge, in whatever stage the
+younger lookup is, so the model does not follow the stage registers of section
+Bypass.
+
+The models forced these decisions, each stated in its place:
+
+* the narrow hold rule, no upgrades, answers during an EVICT, the clean EVICT,
+  write-back and forwarded data no later than the response, and the memory read
+  after the completion (interface, section Requirements on the fabric and the
+  peers)
+* a response without its entry only after a core reset alone (interface,
+  section Handshakes)
+* the read slots with edge r+5 never a read, and the bypass at spacings 2 and 4
+  (sections Read slots and Bypass)
+* at least four result places per slice (section Ingress and dispatch)
+* the result stage's match on the registered table, and the release of held
+  back-invalidations (section Result stage)
+
+With one of these rules removed, the models give the counterexamples listed in
+the Snoop-filter agent design review, section Model counterexamples, each with
+the testbench run that covers it.
 
 
 Latency

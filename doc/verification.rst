@@ -137,8 +137,8 @@ Runs
      - The reference model and every invariant above.
 
 The design review's findings and the runs that cover them are listed in the
-Snoop-filter agent design review. Each counterexample found by the Murphi models
-becomes a directed case in one of these runs.
+Snoop-filter agent design review, together with each counterexample of the
+Murphi models and the run that covers it.
 
 
 Figures
@@ -197,25 +197,42 @@ output is unknown afterwards: ``reqC_ready``, ``cplC_valid``, ``snpP_valid`` and
 Protocol models
 ===============
 
-``make model`` runs the Murphi models of the message protocol and of the slice
-pipeline outside CI. Each must finish within five minutes. A model that does not
-is reduced, and the Snoop-filter agent specification says what it leaves out.
-The pipeline model covers the read slots and the bypass of design review R10, and
-the message model the upgrade deadlock of R13 with the fabric rules that prevent
-it.
+``make model`` runs the two Murphi models outside CI, each on four threads with
+a limit of five minutes. The message model checks single writer, data,
+presence, order and progress with three GPUs, both channels, one set of one way,
+sectors of two lines and two table entries. The pipeline model checks the exact
+bypass, the read slots, the read of an idle slice on either parity and the
+result-stage match, edge by edge, for one slice with two ways and two table
+entries. The Snoop-filter agent specification, section Model checking, gives
+their sizes and checks in full.
+
+Both report no error. The message model explored 5,158,943 states in 186 s and
+the pipeline model 7,351,042 states in 92 s, and the whole ``make model`` took
+5 min 08 s with compiling.
+
+The message model was cut to two requests outstanding, one per GPU, after the
+full configuration passed 60 million states in 35 minutes. Neither model covers
+snoop credits, resets, ECC errors, the reserved command or channel fairness, and
+the pipeline model leaves out ownership reads, the other slices and the ingress
+match. The testbench runs cover these.
 
 
 Status
 ======
 
-All twelve runs pass on the RTL, with the figures above. The layout has reached
-placement at both levels (runs r02 and r04 in the run table in ``runs/``).
+All twelve runs pass on the RTL, with the figures above. The sign-off command's
+mutation draws pass at both levels: the top's draw catches 27 of 30 and 20 of 20
+in control logic, the slice's 28 of 30 and 18 of 20. Coverage reaches 100% of
+the lines and 99% of the branches at the top (two branches in the reset
+synchronizer and a snoop port left), and 100% of both in the slice.
 
-These have not been run yet:
+The scan-shift simulation passes on the stitched netlists of both levels: the
+four slice chains of 515 and 516 flops, and all 24 chains of the top with the
+slices' own netlists in place. The four-state reset simulation passes on the RTL
+and on the synthesized top with the slice RTL. Both run in CI (``make
+own-checks``).
 
-* routing of either level, so there are no extracted parasitics, DRC, LVS or
-  routed IR drop
-* the full sign-off (``make signoff``), and with it the testbench on the
-  netlists
-* the scan-shift simulation through the 24 chains
-* the four-state reset simulation
+The slice has been routed to GDS and its whole sign-off run gave SIGNOFF OPEN
+with only the mutation draw open, which now passes (run r05 in ``runs/``). The
+testbench then ran on the slice's synthesized and final netlists from random and
+all-ones starts, and passed.
