@@ -79,6 +79,6 @@ set antenna_ratio_margin 10
 # Filler cells
 # Each gap takes fillers of its neighbours' threshold flavour, so every flavour that the netlist may hold is listed.
 set filler_masters {}
-foreach vt $vt_list {
+foreach vt {R L SL} {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
