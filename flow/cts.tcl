@@ -15,22 +15,27 @@ file mkdir $report_dir
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock ports and their nets
+# Clock ports, their nets and the clock of each net
 set clock_ports {}
 set clock_port_nets {}
+set clock_of_net [dict create]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set bterm [$block findBTerm [get_full_name $source]]
     if {$bterm ne "NULL"} {
       lappend clock_ports [$bterm getName]
       lappend clock_port_nets [$bterm getNet]
+      dict set clock_of_net [$bterm getNet] [get_name $clock]
     }
   }
 }
 
 # Input port buffers
 # Every data input whose net reaches a cell other than a buffer or an inverter gets a buffer beside its pin,
-# so that each port sees one known load. Clock ports are left to the tree.
+# so that each port sees one known load. Clock ports are left to the tree. A level that sets port_buffers_kept
+# buffers every data input that is read, and marks each buffer and its port net dont_touch, because timing
+# repair can otherwise remove a port's buffer or move its loads onto the port's net.
+set port_buffers_kept [expr {[info exists port_buffers_kept] && $port_buffers_kept}]
 set core_box [$block getCoreArea]
 set port_buffer_count 0
 foreach bterm [$block getBTerms] {
@@ -46,14 +51,18 @@ foreach bterm [$block getBTerms] {
       set reaches_logic 1
     }
   }
-  if {!$reaches_logic} {
+  if {[llength [$net getITerms]] == 0 || (!$reaches_logic && !$port_buffers_kept)} {
     continue
   }
   set pin_box [$bterm getBBox]
   set x [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / $dbu}]
   set y [expr {double(max([$core_box yMin], min([$pin_box yMin], [$core_box yMax] - 1))) / $dbu}]
-  insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
-    -buffer_name port_buffer -net_name port_net
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] -location [list $x $y] \
+    -buffer_name port_buffer -net_name port_net]
+  if {$port_buffers_kept} {
+    set_dont_touch [get_nets [$net getName]]
+    set_dont_touch $buffer
+  }
   incr port_buffer_count
 }
 puts "Port buffers: $port_buffer_count input ports buffered"
@@ -69,7 +78,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[lsearch -exact $clock_port_nets [$iterm getNet]] >= 0 && [$iterm isInputSignal]} {
-      lappend hung_pins [list $inst [$iterm getMTerm]]
+      lappend hung_pins [list $inst [$iterm getMTerm] [dict get $clock_of_net [$iterm getNet]]]
       $iterm disconnect
     }
   }
@@ -89,21 +98,25 @@ clock_tree_synthesis \
   -max_slew $clock_max_slew \
   -apply_ndr none
 
-# Leaf buffers of the tree: the drivers of the nets on register clock pins
-set leaf_buffers {}
-foreach pin [all_registers -clock_pins] {
-  set iterm [$block findITerm [get_full_name $pin]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    continue
-  }
-  foreach candidate [[$iterm getNet] getITerms] {
-    if {[$candidate isOutputSignal] && [lsearch -exact $leaf_buffers [$candidate getInst]] < 0} {
-      lappend leaf_buffers [$candidate getInst]
+# Leaf buffers of each clock's tree: the drivers of the nets on its register clock pins
+set leaf_buffers [dict create]
+foreach clock_name [lsort -unique [dict values $clock_of_net]] {
+  set leaves {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal] && [lsearch -exact $leaves [$candidate getInst]] < 0} {
+        lappend leaves [$candidate getInst]
+      }
     }
   }
-}
-if {[llength $leaf_buffers] == 0} {
-  error "the clock tree has no leaf buffer"
+  if {[llength $leaves] == 0} {
+    error "the tree of $clock_name has no leaf buffer"
+  }
+  dict set leaf_buffers $clock_name $leaves
 }
 
 # Centre of a box
@@ -112,17 +125,17 @@ proc box_centre {box} {
 }
 
 # One clock buffer for each SRAM clock pin
-# Each copies the nearest leaf buffer and hangs from that buffer's input net, so the SRAM is clocked with its
-# neighbouring registers and its pin sees the sharp edge of a lightly loaded buffer. It is placed just outside
-# the macro's halo beside the pin, and detailed placement legalizes it.
+# Each copies the nearest leaf buffer of its own clock's tree and hangs from that buffer's input net, so the
+# SRAM is clocked with its neighbouring registers and its pin sees the sharp edge of a lightly loaded buffer.
+# It is placed just outside the macro's halo beside the pin, and detailed placement legalizes it.
 set sram_index 0
 foreach hung $hung_pins {
-  lassign $hung inst mterm
+  lassign $hung inst mterm clock_name
   set iterm [$inst getITerm $mterm]
   lassign [box_centre [$iterm getBBox]] pin_x pin_y
   set nearest ""
   set nearest_distance 0
-  foreach leaf $leaf_buffers {
+  foreach leaf [dict get $leaf_buffers $clock_name] {
     lassign [box_centre [$leaf getBBox]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $pin_x) + abs($leaf_y - $pin_y)}]
     if {$nearest eq "" || $distance < $nearest_distance} {

@@ -82,10 +82,17 @@ foreach layer_name $keepout_layers {
 
 # Rows split at the keep-out
 # The tap step cuts rows only at macros, so rows that cross the keep-out are made anew on both sides.
+# The rows end a margin away from it, so that wires turning round its corners find free tracks and
+# the pins of the cells beside it can be reached.
+set cell_margin [expr {round($keepout_cell_margin * $dbu)}]
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set gap_x0 [expr {$keepout_x0 - $cell_margin}]
+set gap_y0 [expr {$keepout_y0 - $cell_margin}]
+set gap_x1 [expr {$keepout_x1 + $cell_margin}]
+set gap_y1 [expr {$keepout_y1 + $cell_margin}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] <= $keepout_y0 || [$box yMin] >= $keepout_y1} {
+  if {[$box yMax] <= $gap_y0 || [$box yMin] >= $gap_y1} {
     continue
   }
   set name [$row getName]
@@ -96,9 +103,9 @@ foreach row [$block getRows] {
   lassign [$row getOrigin] row_x row_y
   set row_end [$box xMax]
   odb::dbRow_destroy $row
-  set west_sites [expr {($keepout_x0 - $row_x) / $spacing}]
+  set west_sites [expr {($gap_x0 - $row_x) / $spacing}]
   odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient $direction $west_sites $spacing
-  set east_x [expr {$row_x + (($keepout_x1 - $row_x + $spacing - 1) / $spacing) * $spacing}]
+  set east_x [expr {$row_x + (($gap_x1 - $row_x + $spacing - 1) / $spacing) * $spacing}]
   set east_sites [expr {($row_end - $east_x) / $spacing}]
   odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient $direction $east_sites $spacing
 }

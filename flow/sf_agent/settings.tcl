@@ -6,12 +6,13 @@ set build_dir [setting_from_env BUILD_DIR build/sf_agent]
 set netlist_file [setting_from_env NETLIST [file join $build_dir 1_synth.v]]
 set sdc_file [setting_from_env SDC constraints/sf_agent.func.sdc]
 
-# Slice views from the slice's placed database
+# Slice views from the slice's routed database
 # They are read here because every stage needs them; a plain Tcl reader of these settings has no
 # read_lef and skips them.
 set slice_master sf_slice
 set slice_lef [setting_from_env SLICE_LEF build/sf_slice/views/sf_slice.lef]
 set slice_lib_slow [setting_from_env SLICE_LIB_SLOW build/sf_slice/views/sf_slice_SS.lib]
+set slice_lib_typical [setting_from_env SLICE_LIB_TYPICAL build/sf_slice/views/sf_slice_TT.lib]
 set slice_lib_fast [setting_from_env SLICE_LIB_FAST build/sf_slice/views/sf_slice_FF.lib]
 if {[info commands read_lef] ne ""} {
   source flow/sf_agent/slice_views.tcl
@@ -41,6 +42,9 @@ set keepout_size 25.0
 set keepout_west_share 0.6
 set keepout_north_offset 8.0
 set keepout_layers {M1 M2 M3 M4 M5 M6 M7}
+# Rows end this far from the keep-out. With rows up to its edge the router left spacing violations
+# among the cells packed against its south-east corner.
+set keepout_cell_margin 2.0
 
 # Pins
 set peer_count 8
@@ -64,8 +68,10 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
-set payload_m5_strap_pitch 2.7
-set payload_m5_strap_offset 1.0
+# The payload macros' M4 supply stripes are thin and 6 um long: with M5 straps 2.7 um apart, the IR
+# analysis at sign-off read 20 mV at the macros (2.9%), nearly all of it along the stripes.
+set payload_m5_strap_pitch 1.08
+set payload_m5_strap_offset 0.5
 set mesh_strap_width 1.6
 set mesh_strap_spacing 3.4
 set mesh_strap_pitch 10.0
@@ -101,3 +107,35 @@ set scan_band_height 2.16
 # A density of 0.75 packs the spine's logic tighter than 0.6 and gave less negative slack on the
 # placed design with the slice's own abstract.
 set place_density 0.75
+
+# Clock tree
+# Every data input keeps its own buffer through the later repairs: without that, repair at the tree
+# and at global route left req1_valid and ring_rst_n driving logic straight from the pin.
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_buffers_kept 1
+# The payload macros' read and write clock pins are clocked from the register tree's leaves.
+set sram_masters {fakeregfile_32x46}
+set sram_clock_pin_count 4
+set macro_halo_x $macro_halo
+set clock_root_buffer BUFx12_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+# Skew and slew in ps, as at the slice: the port registers stay well inside 62 ps of the mean arrival.
+set clock_max_skew 30
+set clock_max_slew 50
+# Margins in ps; hold keeps about 5 ps for flat timing across both levels on top of sign-off's own.
+set cts_setup_margin 20
+set cts_hold_margin 10
+
+# Routing
+set route_layer_adjustment 0.25
+set route_bottom_layer M2
+set route_top_layer M7
+set route_setup_margin 10
+set route_hold_margin 8
+set antenna_ratio_margin 10
+
+# Filler cells
+set filler_masters {}
+foreach vt {R L SL} {
+  lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
