@@ -128,17 +128,56 @@ check-macros: $(SLICE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
 	python3 scripts/check_withdrawn_macro.py . $(BUILD)/
 
 # The withdrawn-macro check must reject its failing case
+# Its report names the macro, so it is kept outside the build folder that check-macros searches.
 test-checks:
-	@mkdir -p $(BUILD)
-	@python3 scripts/check_withdrawn_macro.py tests/cases/withdrawn_macro/netlist.v > $(BUILD)/test_checks.log; \
+	@report=$$(mktemp); \
+	python3 scripts/check_withdrawn_macro.py tests/cases/withdrawn_macro/netlist.v > $$report; \
 	status=$$?; \
-	cat $(BUILD)/test_checks.log; \
-	if [ $$status -eq 1 ] && grep -q "^FAIL: tests/cases/withdrawn_macro/netlist.v names" $(BUILD)/test_checks.log; then \
+	cat $$report; \
+	if [ $$status -eq 1 ] && grep -q "^FAIL: tests/cases/withdrawn_macro/netlist.v names" $$report; then \
+		rm -f $$report; \
 		echo "PASS: the check rejects the failing case"; \
 	else \
+		rm -f $$report; \
 		echo "FAIL: the check did not reject the failing case (exit $$status)"; \
 		exit 1; \
 	fi
 
 clean:
-	rm -rf $(SLICE_BUILD) $(TOP_BUILD) $(BUILD)/test_checks.log
+	rm -rf $(SLICE_BUILD) $(TOP_BUILD)
+
+# Whole rebuild and sign-off
+# Both levels go from the committed files to GDS, then the sign-off command judges each level, the
+# slice first, and the project's own checks run on the final databases. Every step runs, and the
+# last line counts them.
+SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final sf_agent-views sf_agent-signoff \
+	flat-timing own-checks sf_slice-check-floorplan sf_agent-check-floorplan check-macros handoff
+
+.PHONY: signoff handoff
+signoff:
+	@passed=0; failed=0; failures=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed=$$((failed + 1)); \
+			failures="$$failures $$step"; \
+		fi; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+HANDOFF := $(BUILD)/handoff
+
+handoff: sf_slice-final sf_slice-views sf_agent-final sf_agent-views
+	mkdir -p $(HANDOFF)/sf_slice $(HANDOFF)/sf_agent
+	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef $(HANDOFF)/sf_slice/
+	cp $(SLICE_BUILD)/views/sf_slice.lef $(SLICE_BUILD)/views/sf_slice_*.lib $(HANDOFF)/sf_slice/
+	cp $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) $(HANDOFF)/sf_slice/
+	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(HANDOFF)/sf_agent/
+	cp $(TOP_BUILD)/views/sf_agent.lef $(TOP_BUILD)/views/sf_agent_*.lib $(HANDOFF)/sf_agent/
+	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/sf_agent/
+	ls -l $(HANDOFF)/sf_slice $(HANDOFF)/sf_agent

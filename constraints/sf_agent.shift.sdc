@@ -72,6 +72,10 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[23]}]
 # Both resets are asserted asynchronously and, with test mode high, reach the logic straight from
 # their ports. The bound keeps them within one core_clk period of every register they clear.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# Through the test-mode bypass and the reset gating of the valid and ready outputs, a reset also
+# reaches outputs in shift. The resets are held steady while the chains shift, so those paths are
+# bounded by one shift period less the output budget instead of one core_clk period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}] -to [all_outputs]
 # Hold does not apply, because the resets are held steady while the chains shift.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
