@@ -11,9 +11,10 @@ payload macros, 34 macros in all.
 
 ![Top level after placement: four slices in a row, the spine above them, the payload macros and the monitor keep-out](doc/images/sf_agent_placed.png)
 
-The design is **not signed off**. The slice is routed to GDS, and its whole sign-off run is OPEN
-with only the testbench's mutation draw open. The top is synthesized and placed; its clock tree,
-routing, GDS and sign-off are still open, and so are the items listed below.
+The design is **not signed off**. Both levels are routed to GDS with their hand-off views, and the
+RTL is frozen at commit 4430d69 (`runs/r07_rtl_freeze.rst`). The slice's last whole sign-off run
+was OPEN with only the mutation draw open, which now passes. The top's static IR drop (2.23%
+against 2.0%) is open, and its whole sign-off has not yet run to the end on the final layout.
 
 ## Targets and results
 
@@ -23,7 +24,8 @@ commit, and `runs/` holds a record of each.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Clock `core_clk` at SS, placed, with scan, clock gates, 5% OCV and 40 ps uncertainty | WNS no worse than -62 ps | slice +118.7 ps, top +53.4 ps | r02b, r04 |
-| Clock `core_clk` after routing, SS and FF, both modes | slack not negative | slice setup +112.3 ps at SS, hold +11.1 ps at FF; top not run | r05 |
+| Clock `core_clk` after routing, SS and FF, both modes | slack not negative | slice setup +112.3 ps at SS, hold +11.1 ps at FF; top +40.1 ps and +10.4 ps | r05, r06 |
+| Flat timing across the hierarchy, SS and FF, func and shift | slack not negative | setup +33.8 ps (func SS), hold +4.9 ps (FF) | r06, `make flat-timing` |
 | Ingress-to-snoop latency, uncontended, both edge parities | at most 11 cycles | 10 cycles | bench `+test=latency`, commit cac6767 |
 | Throughput, interleaved workload | at least 1.99 requests per cycle | 1.995 | bench `+test=workload`, commit cac6767 |
 | Ways per slice | 6 to 10, 8 planned | 8 | r01 |
@@ -31,19 +33,23 @@ commit, and `runs/` holds a record of each.
 | Cells | about 105,000 planned | 57,787 synthesized (corrected plan about 58,000) | r01 |
 | Slice floorplan | about 1:2 at 54% | 79.92 x 170.64 um, 2.17:1, 54% | r02b |
 | Top keep-out, pin sides, macro orientation, chains | as specified | met by the floorplan check | r04 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.53% (sign-off); top estimate 1.74% at placement | r05, r04 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.53%; top 2.23% at a payload macro, **open** | r05, r06 |
 | SLVT share | at most 32% | 0% at both levels (repair uses RVT and LVT) | `make check-vt-share`, r04 |
 | Scan chains shift end to end | every chain | 4 slice chains, 24 top chains pass | `make scan-shift-slice scan-shift-top` |
 | No unknown control output after reset | four-state simulation | passes on RTL and synthesized top | `make reset-xcheck` |
 | Withdrawn 256x128 shape | no instance | none in any netlist, view list or DEF | `make check-macros` |
-| Mutants | 26 of 30, 14 of 20 in control | top 23 of 30 and 20 of 20, slice 24 of 30 and 18 of 20 | listed in `signoff/pending` |
-| Coverage | 90% of lines and branches | met | sign-off coverage group |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 20 of 20, slice 28 of 30 and 18 of 20 | r07 |
+| Coverage | 90% of lines and branches | top 100% and 99.1%, slice 100% and 100% | r07 |
 
 ## Open items
 
-`signoff/pending` lists every item that is not met yet, with its figure and cause. The largest
-open work is the back end of both levels (clock trees, routing, GDS, sign-off), the survivors of
-the mutation check, and the scan-shift and four-state reset simulations.
+`signoff/pending` lists every item that is not met yet, with its figure and cause. Open now:
+
+* the top's static IR drop at the payload register files (2.23%, limit 2.0%);
+* a complete whole sign-off of the top on its final layout (DRC, clocks and the timing audits of
+  the last run did not finish), and with it the `levels` check, which needs a passing slice run
+  on the same GDS;
+* the slice's whole sign-off on the final testbench, which should now pass.
 
 ## Building and testing
 
@@ -57,7 +63,10 @@ coverage) and early runs of both levels, and ends with a count of passed and fai
 | `make ci` | the CI steps above |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make sf_slice-final sf_slice-views sf_agent-place` | slice to GDS with its views, then the top through placement |
-| `make sf_slice-signoff` | the whole sign-off of the slice |
+| `make sf_slice-signoff sf_agent-signoff` | the whole sign-off of each level |
+| `make signoff` | every level from the committed files to GDS, the sign-off command and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make flat-timing` | flat timing of both levels at SS and FF in both modes |
 | `make own-checks` | scan shift, four-state reset simulation, SLVT share |
 | `make equiv-slice` | equivalence of the placed slice netlist with the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
