@@ -54,3 +54,8 @@ the bench does not yet reach. It is listed in signoff/pending.
 The SRAM clock pins arrive 20 to 40 ps after the registers, which the read path absorbs (890 ps of
 slack) but which costs hold margin at the SRAM inputs. Hold inside the slice, 11 ps at FF, is the
 margin that flat timing at the top has to keep.
+
+The slice as placed, with the ways in two columns and their pins facing the centre:
+
+.. image:: ../doc/images/sf_slice_placed.png
+   :width: 240

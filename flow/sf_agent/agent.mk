@@ -159,8 +159,9 @@ sf_agent-early: $(TOP_BUILD)/5_3_place.def $(TOP_SLICE_VIEWS) $(SLICE_VIEW_DIR)/
 
 # Small copies of the layout pictures for the README
 .PHONY: doc-pictures
-doc-pictures: $(TOP_BUILD)/sf_agent_placed.png $(TOP_FINAL_DEF)
+doc-pictures: $(TOP_BUILD)/sf_agent_placed.png $(TOP_FINAL_DEF) $(SLICE_BUILD)/sf_slice_placed.png
 	mkdir -p doc/images
+	convert $(SLICE_BUILD)/sf_slice_placed.png -resize 320x doc/images/sf_slice_placed.png
 	convert $(TOP_BUILD)/sf_agent_placed.png -resize 760x doc/images/sf_agent_placed.png
 	python3 scripts/congestion_map.py --def $(TOP_FINAL_DEF) --report $(TOP_BUILD)/reports/7_1_congestion.rpt \
 		--lef $(SLICE_VIEW_DIR)/sf_slice.lef --lef $(PLATFORM_LEF)/fakeregfile_32x46.lef --out doc/images/sf_agent_congestion.png
