@@ -47,9 +47,13 @@ gave this verdict::
    LVS, routing           clean
    =====================  ==============  =================
 
-The open item is the mutation draw (24 of 30 caught, 85% needed). Its survivors sit in the
+The open item was the mutation draw (24 of 30 caught, 85% needed). Its survivors sat in the
 per-way syndrome match and double-error detect of single ways and in the error way index, which
-the bench does not yet reach. It is listed in signoff/pending.
+the bench did not reach. Once the bench injected errors into every way (commit
+da42881), the draw caught 28 of 30, and the whole sign-off at commit 1c5bf49 gave this verdict
+(``runs/excerpts/sf_slice_signoff.txt`` holds every check's line)::
+
+   SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 The SRAM clock pins arrive 20 to 40 ps after the registers, which the read path absorbs (890 ps of
 slack) but which costs hold margin at the SRAM inputs. Hold inside the slice, 11 ps at FF, is the

@@ -22,4 +22,5 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
    r05    0b6b3c8   sf_slice, sign-off         +112.3      0          +11.1 FF    0           0         13,638       r05
    r06a   f3d98b2   sf_agent, routed           +40.1       0          +10.4       see r06     0 router  83,813       r06
    r06b   1c5bf49   flat, both levels          +33.8 SS    0          +4.9 FF                                        r06
+   r05b   1c5bf49   sf_slice, SIGNOFF PASS     +112.3      0          +11.1 FF    0           0         13,638       r05
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========

@@ -12,9 +12,10 @@ payload macros, 34 macros in all.
 ![Top level after placement: four slices in a row, the spine above them, the payload macros and the monitor keep-out](doc/images/sf_agent_placed.png)
 
 The design is **not signed off**. Both levels are routed to GDS with their hand-off views, and the
-RTL is frozen at commit 4430d69 (`runs/r07_rtl_freeze.rst`). The slice's last whole sign-off run
-was OPEN with only the mutation draw open, which now passes. The top's static IR drop (2.23%
-against 2.0%) is open, and its whole sign-off has not yet run to the end on the final layout.
+RTL is frozen at commit 4430d69 (`runs/r07_rtl_freeze.rst`). The slice is signed off: its whole
+sign-off run gave SIGNOFF PASS (`runs/excerpts/sf_slice_signoff.txt`). The top's static IR drop
+(2.23% against 2.0%) is open, and its whole sign-off has not yet run to the end on the final
+layout.
 
 ## Targets and results
 
@@ -49,7 +50,8 @@ commit, and `runs/` holds a record of each.
 * a complete whole sign-off of the top on its final layout (DRC, clocks and the timing audits of
   the last run did not finish), and with it the `levels` check, which needs a passing slice run
   on the same GDS;
-* the slice's whole sign-off on the final testbench, which should now pass.
+* flat timing's FF hold of +4.9 ps on the response inputs is within the 5 ps that the slice's own
+  hold margin was meant to leave.
 
 ## Building and testing
 
