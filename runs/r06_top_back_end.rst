@@ -78,3 +78,14 @@ the east-west nets of the spine squeeze past it:
 
 .. image:: ../doc/images/sf_agent_congestion.png
    :width: 600
+
+A further attempt put M6 straps at a 2.16 um pitch over the payload macros, with their own M5 to M6
+and M6 to M7 connections, to bring the current of the dense M5 straps down through more vias. The
+IR check on that layout read a worse drop on VDD at the same macro, while VSS passed::
+
+   fail drop/VDD: 7.7211 % (at most 2), 54 mV at gen_completion[0].u_payload_ram.u_macro (202.72, 222.432)
+
+The change was taken back, so the layout of commit f3d98b2 (2.23%) stands. The VDD straps of the
+added M6 layer evidently did not reach the M7 straps over the macro, so the macro's VDD current
+had fewer paths than before. The next attempt should look at the via report of that macro grid
+before it is run.
