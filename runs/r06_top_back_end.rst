@@ -85,7 +85,7 @@ IR check on that layout read a worse drop on VDD at the same macro, while VSS pa
 
    fail drop/VDD: 7.7211 % (at most 2), 54 mV at gen_completion[0].u_payload_ram.u_macro (202.72, 222.432)
 
-The change was taken back, so the layout of commit f3d98b2 (2.23%) stands. The VDD straps of the
-added M6 layer evidently did not reach the M7 straps over the macro, so the macro's VDD current
-had fewer paths than before. The next attempt should look at the via report of that macro grid
-before it is run.
+The change was taken back, so the layout of commit f3d98b2 (2.23%) stands. The cause was not
+analysed. A likely one is that the added VDD straps on M6 did not reach the M7 straps over the
+macro, so the macro's VDD current had fewer paths than before. The next attempt should read the
+via report of that macro grid before the IR check is run.
