@@ -17,7 +17,7 @@ hardened blocks read through a view written from the slice netlist.
    ========================  ========  ========  ===========  =======  ======
 
 The whole agent comes to 4 x 8,255 + 24,767 = 57,787 cells before scan, clock tree and repair,
-against the 105,000 of the plan (22,000 per slice and 17,000 for the top). The slice is far
+against the 105,000 first planned (22,000 per slice and 17,000 for the top). The slice is far
 smaller than planned because the way check, compare and victim logic is narrow per way, and the
 top is larger because of its queues (six result slots per slice, ten completion slots per
 channel, four snoop slots per peer) and the 24 x 36-bit table addresses.

@@ -3,7 +3,7 @@ r03: height of the top spine
 ============================
 
 The top was first placed on a development netlist of the top RTL (30,132 cells) with the spine
-45 um high, as the plan proposed. Global routing failed across the column of the keep-out.
+45 um high, as first planned. Global routing failed across the column of the keep-out.
 
 ::
 

@@ -62,7 +62,7 @@ set way_height [expr {double([$way_master_db getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_area / $core_aspect)}]
 set core_height [expr {$core_width * $core_aspect}]
-# With fewer cells than the plan assumed, the 1:2 core is lower than a column of four ways: the core then takes the
+# With fewer cells than first estimated, the 1:2 core is lower than a column of four ways: the core then takes the
 # column's height at the same utilization and comes out taller than 1:2.
 set column_height [expr {$macros_per_column * $way_height}]
 if {$core_height < $column_height} {
