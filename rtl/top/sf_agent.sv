@@ -219,8 +219,9 @@ module sf_agent
         .ring_power_on (ring_power_on)
     );
 
-    // Ingress stays closed after a reset until every slice has swept and no
-    // snoop issued before the reset is still waiting for its response
+    // Ingress stays closed after a reset until every slice has swept, every
+    // peer port has sent its FLUSH, and every snoop issued before the reset
+    // and every FLUSH has its response
     always_ff @(posedge core_clk) begin
         if (!core_reset_n) begin
             ingress_open <= 1'b0;

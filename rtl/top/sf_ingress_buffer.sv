@@ -61,7 +61,8 @@ module sf_ingress_buffer (
     end
 
     // Ready promises room for one request at the next edge. It also falls
-    // with the reset itself, which asserts without waiting for a clock edge.
+    // with the synchronized reset, so no request is taken at the edge at
+    // which the reset clears the buffer.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             ready_register <= 1'b0;

@@ -2,7 +2,8 @@
 // is recognized in each domain when its own reset and the other domain's
 // synchronized reset, brought in through a two-flop synchronizer, are asserted
 // together. Both reset pins must overlap for at least three cycles of each
-// clock, and the other domain's reset asserts without its clock running.
+// clock with both clocks running, since each reset asserts through its own
+// domain's synchronizer.
 module sf_reset_control (
     input  logic core_clk,
     input  logic ring_clk,

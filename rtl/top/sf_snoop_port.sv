@@ -3,7 +3,8 @@
 // finds the queue empty and a credit goes straight to the output register.
 // Queued snoops keep only their entry index and line mask, and the rest of
 // the word is read back from the pending table through the common snoop
-// reader when they leave. The two counters are cleared only at power-on.
+// reader when they leave. The two counters are cleared only at power-on, and
+// after every core reset the port sends one FLUSH before any other snoop.
 module sf_snoop_port
     import sf_pkg::*;
     import sf_top_pkg::*;
@@ -60,6 +61,8 @@ module sf_snoop_port
     logic                       send_queue;
     logic [1:0]                 send_new;
     logic                       send;
+    logic                       send_flush;
+    logic                       flush_pending;
     logic [1:0]                 write;
     logic [1:0][3:0]            new_mask;
     queued_snoop_t              head;
@@ -92,7 +95,8 @@ module sf_snoop_port
     assign send_queue = read_request & read_grant;
     assign send_new[0] = reset_n & credit_available & queue_empty & new_valid[0];
     assign send_new[1] = reset_n & credit_available & queue_empty & !new_valid[0] & new_valid[1];
-    assign send = send_queue | send_new[0] | send_new[1];
+    assign send_flush = reset_n & flush_pending & credit_available & !valid_register;
+    assign send = send_queue | send_new[0] | send_new[1] | send_flush;
     assign write[0] = new_valid[0] & !send_new[0];
     assign write[1] = new_valid[1] & !send_new[1];
 
@@ -140,6 +144,17 @@ module sf_snoop_port
     assign read_entry = head.entry;
     assign head_kind = read_view.sector ? SNOOP_BACK_INVALIDATE : (read_view.ownership ? SNOOP_INVALIDATE : SNOOP_FORWARD);
 
+    // FLUSH pending from the reset until the peer samples it. Ingress stays
+    // closed until every port has sent its FLUSH, so no other snoop can be
+    // made while it is pending, and the snoop sampled is the FLUSH.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            flush_pending <= 1'b1;
+        end else if (snoop_valid) begin
+            flush_pending <= 1'b0;
+        end
+    end
+
     // Output register, valid falling with the reset itself
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -158,6 +173,7 @@ module sf_snoop_port
         .gated_clk   (data_clock)
     );
 
+    // The gated clock runs only for a send, so the last choice is the FLUSH
     always_ff @(posedge data_clock) begin
         if (send_queue) begin
             snoop_data <= snoop_word(read_view.address, head_kind, head.line_mask, head.entry,
@@ -168,6 +184,8 @@ module sf_snoop_port
         end else if (send_new[1]) begin
             snoop_data <= snoop_word(new_snoop[1].address, new_snoop[1].kind, new_mask[1],
                                      new_snoop[1].entry, new_snoop[1].requester);
+        end else begin
+            snoop_data <= snoop_word(36'd0, SNOOP_FLUSH, 4'd0, FLUSH_ENTRY, 3'd0);
         end
     end
 
@@ -187,6 +205,6 @@ module sf_snoop_port
         end
     end
 
-    assign idle = outstanding == 5'd0;
+    assign idle = (outstanding == 5'd0) & !flush_pending;
 
 endmodule

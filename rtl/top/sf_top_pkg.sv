@@ -11,6 +11,11 @@ package sf_top_pkg;
     localparam int COMPLETION_POINTER_BITS = 4;
     localparam logic [2:0] INITIAL_CREDITS = 3'd4;
 
+    // FLUSH snoop sent to every peer after a core reset. Entry 31 is never a
+    // table entry, so its response matches nothing.
+    localparam logic [1:0] SNOOP_FLUSH = 2'd3;
+    localparam logic [4:0] FLUSH_ENTRY = 5'd31;
+
     // Result actions
     localparam logic [1:0] ACTION_COMPLETE = 2'd0;
     localparam logic [1:0] ACTION_LINE_ENTRY = 2'd1;
