@@ -31,9 +31,9 @@ foreach lib $macro_libs {
 # Cells kept out of the netlist
 # Every flop must have a scan twin for the scan step: DFFHQx4 and DFFLQx4 have none, and latches none either.
 # Scan flops come in with the scan step, and clock gates only where the RTL instantiates them.
-# The platform bars the weakest sizes. DFFASRHQNx1 stays, since only the reset synchronizers need an
-# asynchronous clear, and their first stages are never part of a chain.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DHL* DLL* SDF* ICG*}
+# The platform bars the weakest sizes. No register has an asynchronous clear, so the set/reset flop,
+# which has no scan twin, is barred too.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHL* DLL* SDF* ICG*}
 
 # Registers as written
 # The register check of sign-off pairs registers by name with the RTL, so none may be dropped, joined
