@@ -85,10 +85,11 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[23]}]
 
 # Resets
-# Both resets are asserted asynchronously and released through a synchronizer in their own domain,
-# so their ports have no clock. The bound keeps assertion within one core_clk period of every synchronizer.
+# Both resets are asserted and released through a two-flop synchronizer in their own domain, so in
+# this mode each port reaches only its synchronizer's first stage and has no clock. The bound keeps
+# that wire within one core_clk period. The synchronized resets are timed as ordinary paths.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
-# Hold does not apply, because the release reaches the logic only through the synchronizers.
+# Hold does not apply, because the first stage samples an asynchronous pin.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # Crossings between core_clk and ring_clk

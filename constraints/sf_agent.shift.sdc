@@ -69,7 +69,7 @@ set_output_delay {*}$ring_outside -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[23]}]
 
 # Resets
-# Both resets are asserted asynchronously and, with test mode high, reach the logic straight from
+# With test mode high, both resets bypass their synchronizers and reach the logic straight from
 # their ports. The bound keeps them within one core_clk period of every register they clear.
 set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Through the test-mode bypass and the reset gating of the valid and ready outputs, a reset also

@@ -12,7 +12,7 @@ SLVT_LIMIT_PERCENT := 32
 
 .PHONY: own-checks scan-shift-slice scan-shift-top reset-xcheck check-vt-share test-own-checks
 
-own-checks: scan-shift-slice scan-shift-top reset-xcheck check-vt-share
+own-checks: scan-shift-slice scan-shift-top reset-xcheck reset-paths check-vt-share
 
 # Each runs in seconds, so CI takes them all.
 CI_STEPS += scan-shift-slice scan-shift-top reset-xcheck check-vt-share test-own-checks

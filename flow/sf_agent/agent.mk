@@ -166,6 +166,33 @@ doc-pictures: $(TOP_BUILD)/sf_agent_placed.png $(TOP_FINAL_DEF) $(SLICE_BUILD)/s
 	python3 scripts/congestion_map.py --def $(TOP_FINAL_DEF) --report $(TOP_BUILD)/reports/7_1_congestion.rpt \
 		--lef $(SLICE_VIEW_DIR)/sf_slice.lef --lef $(PLATFORM_LEF)/fakeregfile_32x46.lef --out doc/images/sf_agent_congestion.png
 
+# Raw reset pins in functional mode reach only the first stages of their synchronizers
+.PHONY: reset-paths test-reset-paths
+RESET_PATHS_BUILD = $(BUILD)/own_checks/reset_paths
+reset_paths = RESET_NETLIST=$(1) RESET_SDC=$(2) RESET_TOP=sf_agent RESET_BLOCK_LEFS="$(3)" RESET_BLOCK_LIBS="$(4)" \
+	timeout 600 $(PNR) -exit -threads $(THREADS) -log $(5) flow/reset_paths.tcl > /dev/null 2>&1
+
+reset-paths: $(TOP_SYNTH_NETLIST) $(TOP_FUNC_SDC) $(TOP_SLICE_LEF) $(TOP_SLICE_LIB_SLOW)
+	@mkdir -p $(RESET_PATHS_BUILD)
+	@$(call reset_paths,$(TOP_SYNTH_NETLIST),$(TOP_FUNC_SDC),$(TOP_SLICE_LEF),$(TOP_SLICE_LIB_SLOW),$(RESET_PATHS_BUILD)/top.log) \
+		; status=$$?; grep -E '^(FAIL|RESET PATHS|reset paths)' $(RESET_PATHS_BUILD)/top.log; \
+		if [ $$status -ne 0 ] || ! grep -q '^RESET PATHS PASS' $(RESET_PATHS_BUILD)/top.log; then \
+			grep -q '^RESET PATHS' $(RESET_PATHS_BUILD)/top.log || tail -n 5 $(RESET_PATHS_BUILD)/top.log; \
+			echo "FAIL: reset paths of sf_agent"; exit 1; fi
+	@echo "PASS: reset pins reach only their synchronizers in sf_agent"
+
+test-reset-paths:
+	@mkdir -p $(RESET_PATHS_BUILD)
+	@if $(call reset_paths,tests/cases/reset_paths/raw_reset_to_register.v,tests/cases/reset_paths/raw_reset_to_register.sdc,,,$(RESET_PATHS_BUILD)/bad.log); then \
+		cat $(RESET_PATHS_BUILD)/bad.log; echo "FAIL: reset-paths passed its bad input"; exit 1; \
+	elif grep -q '^FAIL: core_rst_n reaches data_register/D' $(RESET_PATHS_BUILD)/bad.log; then \
+		grep -m 2 -E '^(FAIL|RESET PATHS)' $(RESET_PATHS_BUILD)/bad.log; echo "PASS: reset-paths fails on its bad input"; \
+	else \
+		tail -n 20 $(RESET_PATHS_BUILD)/bad.log; echo "FAIL: reset-paths failed on its bad input without the expected report"; exit 1; \
+	fi
+
+CI_STEPS += reset-paths test-reset-paths
+
 # Flat timing must reject a period it cannot meet
 .PHONY: test-flat-timing
 test-flat-timing: $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(SLICE_FINAL_NETLIST) $(SLICE_FINAL_SPEF)
