@@ -12,7 +12,7 @@ include tools/tools.mk
 # The macro models under rtl/models are for simulation only.
 PACKAGE_RTL := rtl/sf_pkg.sv
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
-SLICE_RTL := $(PACKAGE_RTL) $(LIB_RTL) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_RTL := $(PACKAGE_RTL) rtl/lib/sf_way_ram.sv $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(PACKAGE_RTL) $(LIB_RTL) $(sort $(wildcard rtl/top/*.sv))
 
 # Constraints by level and mode

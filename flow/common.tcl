@@ -65,10 +65,6 @@ set scan_twins {
   DFFLQNx3 SDFLx3
 }
 
-# Flops left off the chains
-# Only reset synchronizers use the set/reset flop, and test mode bypasses them.
-set unscanned_masters {DFFASRHQNx1}
-
 # Scan twin of a library cell name, or an empty string for a cell that is no flop
 proc scan_twin_of {master_name} {
   if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} $master_name -> base vt]} {

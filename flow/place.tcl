@@ -18,9 +18,37 @@ source flow/scan_stitch.tcl
 write_db [file join $build_dir 5_2_stitched.odb]
 
 # Constraint gaps
-# An unclocked register or an untimed endpoint stops the flow here.
+# An unclocked register, a loop or an untimed endpoint stops the flow here. The search counts an
+# endpoint that only a maximum delay from an unclocked input reaches, such as the first stage of a
+# reset synchronizer, as unconstrained, so each such endpoint must show a timed path.
 set setup_report [file join $report_dir 5_2_check_setup.txt]
-check_setup -verbose -no_clock -unconstrained_endpoints -loops > $setup_report
+check_setup -verbose -no_clock -loops > $setup_report
+with_output_to_variable endpoint_report {
+  check_setup -verbose -unconstrained_endpoints
+}
+set channel [open $setup_report a]
+foreach line [split $endpoint_report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning:*" $name]} {
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports -quiet $name]
+  }
+  set timed 0
+  if {[llength $endpoint] == 1} {
+    foreach path [find_timing_paths -to $endpoint -path_delay max] {
+      if {[string is double -strict [get_property $path slack]]} {
+        set timed 1
+      }
+    }
+  }
+  if {!$timed} {
+    puts $channel "unconstrained endpoint: $name"
+  }
+}
+close $channel
 if {[file size $setup_report] > 0} {
   error "constraint gaps, see $setup_report"
 }

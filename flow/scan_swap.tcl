@@ -25,7 +25,6 @@ if {$enable_net eq "NULL"} {
 # The scan twin has two more pins, so each flop is rebuilt under its own name with the same connections.
 set swapped 0
 set already 0
-set unscanned 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master_name [[$inst getMaster] getName]
@@ -33,8 +32,6 @@ foreach inst [$block getInsts] {
   if {$twin eq ""} {
     if {[regexp {^SDF[HL]x\d_} $master_name]} {
       incr already
-    } elseif {[lsearch $unscanned_masters [regsub {_ASAP7_75t_\w+$} $master_name ""]] >= 0} {
-      incr unscanned
     } elseif {[regexp {^DFF} $master_name]} {
       error "flop $name ($master_name) has no scan twin"
     }
@@ -53,6 +50,6 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 global_connect
-puts "Scan swap: $swapped flops replaced, $already already scan flops, $unscanned reset synchronizer flops left unscanned"
+puts "Scan swap: $swapped flops replaced, $already already scan flops"
 
 write_db [file join $build_dir 4_scan.odb]
