@@ -36,14 +36,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -macro -name slices -cells $slice_master -halo $macro_halo -starts_with POWER
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
-# Payload macros, M4 supply stripes under M5 straps of their own
+# Payload macros, M4 supply stripes under M5 straps of their own and two M7 pairs up to M8
 # The macro grid sets its straps inside the outline, where a strap of the standard cell grid could
 # end on a stripe's tip and get no via. It has no halo, so that the cell grid's straps still reach
-# the rails of the rows beside the macro.
+# the rails of the rows beside the macro. It adds no M6 straps: those would replace the cell grid's
+# M6 straps over the macro and end at its edges, short of the M7 straps beside it.
 define_pdn_grid -macro -name payload -cells $payload_master -halo 0 -starts_with POWER
-add_pdn_stripe -grid payload -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $payload_m5_strap_pitch -offset $payload_m5_strap_offset
+add_pdn_stripe -grid payload -layer M5 -width $payload_m5_strap_width -spacing $payload_m5_strap_spacing -pitch $payload_m5_strap_pitch -offset $payload_m5_strap_offset
+add_pdn_stripe -grid payload -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $payload_m7_strap_pitch -offset $payload_m7_strap_offset
 add_pdn_connect -grid payload -layers {M4 M5}
 add_pdn_connect -grid payload -layers {M5 M6}
+add_pdn_connect -grid payload -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid payload -layers {M7 M8}
 
 pdngen
 check_power_grid -net VDD

@@ -68,10 +68,17 @@ set m7_strap_width 0.544
 set m7_strap_spacing 0.544
 set m7_strap_pitch 10.8
 set m7_strap_offset 2.0
-# The payload macros' M4 supply stripes are thin and 6 um long: with M5 straps 2.7 um apart, the IR
-# analysis at sign-off read 20 mV at the macros (2.9%), nearly all of it along the stripes.
-set payload_m5_strap_pitch 1.08
-set payload_m5_strap_offset 0.5
+# Payload macro grid
+# IR analysis draws each payload macro's current at the middle of its M4 stripes, and the macro
+# takes about 5 mW in the workload. With single cuts on thin M5 straps and M6 runs of 5 um to the
+# nearest M7 strap, 9 mV of the drop was local to the macro. Wide M5 straps put a row of cuts
+# beside the middle of every stripe, and two M7 pairs over the macro carry the current up to M8.
+set payload_m5_strap_width 0.216
+set payload_m5_strap_spacing 0.144
+set payload_m5_strap_pitch 0.72
+set payload_m5_strap_offset 0.592
+set payload_m7_strap_pitch 3.04
+set payload_m7_strap_offset 0.3
 set mesh_strap_width 1.6
 set mesh_strap_spacing 3.4
 set mesh_strap_pitch 10.0
@@ -86,7 +93,9 @@ set bump_pad 16.0
 # of cells, scaled from the top's own cells per cell, until its own power run exists.
 set supply_voltage 0.63
 set slice_power_estimate 0.040
-set payload_power 0.0009
+# A payload register file counts its Liberty power in the workload (about 4.4 mW) and the
+# specification's 0.9 mW on top, as IR analysis at sign-off does.
+set payload_power 0.0053
 
 # Scan
 # Each group: clock port, first bit of scan_in and scan_out, number of chains. Bits 0 to 15 are the
