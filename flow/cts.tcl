@@ -98,7 +98,40 @@ clock_tree_synthesis \
   -max_slew $clock_max_slew \
   -apply_ndr none
 
-# Leaf buffers of each clock's tree: the drivers of the nets on its register clock pins
+# Buffers from the clock port to a net, with no clock gate between
+# A leaf buffer behind a clock gate carries a gated clock, which an SRAM must never take.
+proc ungated_buffer {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+      }
+    }
+    if {$input_net eq ""} {
+      return 0
+    }
+    if {[llength [$input_net getBTerms]] > 0} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+# Leaf buffers of each clock's tree: the ungated buffers that drive nets on its register clock pins
 set leaf_buffers [dict create]
 foreach clock_name [lsort -unique [dict values $clock_of_net]] {
   set leaves {}
@@ -108,7 +141,8 @@ foreach clock_name [lsort -unique [dict values $clock_of_net]] {
       continue
     }
     foreach candidate [[$iterm getNet] getITerms] {
-      if {[$candidate isOutputSignal] && [lsearch -exact $leaves [$candidate getInst]] < 0} {
+      if {[$candidate isOutputSignal] && [lsearch -exact $leaves [$candidate getInst]] < 0
+          && [ungated_buffer [$candidate getInst]]} {
         lappend leaves [$candidate getInst]
       }
     }
