@@ -86,21 +86,21 @@ names = [
 ]
 reason = "bits 15 to 6 of a snoop response are zero by the interface specification; the agent reads the entry index and the data bit"
 
-# Crossings between core_clk and ring_clk, and the asynchronous resets
+# Crossings between core_clk and ring_clk, and the reset pins
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_reset_control.u_core_reset_sync.first_stage", "u_reset_control.u_core_reset_sync.second_stage"]
+to = ["u_reset_control.u_core_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through its own two-flop synchronizer"
+reason = "the core reset is asserted and released through its own two-flop synchronizer, and in functional mode the pin reaches nothing else"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_reset_control.u_ring_reset_sync.first_stage", "u_reset_control.u_ring_reset_sync.second_stage"]
+to = ["u_reset_control.u_ring_reset_sync.first_stage"]
 modes = ["func"]
-reason = "the ring reset asserts asynchronously and is released through its own two-flop synchronizer"
+reason = "the ring reset is asserted and released through its own two-flop synchronizer, and in functional mode the pin reaches nothing else"
 
 [[crossing]]
 scheme = "reset"
@@ -121,16 +121,6 @@ reason = "the ring node holds the access words stable from its request toggle un
 scheme = "qualified"
 from = ["u_registers.done_data", "u_registers.done_error"]
 reason = "the core holds the response words stable from its acknowledge toggle until the next request, and the ring node reads them only once the synchronized acknowledge toggle arrives"
-
-# Synthesis wrote each reset synchronizer's test bypass as an OA222 with a redundant consensus term
-# that ORs the raw and the synchronized reset. With test_mode at 0 the gate's output is the
-# synchronized reset alone, but the raw reset stays on a pin that case analysis cannot block, so the
-# search sees it reach the registers of its domain and the other domain's reset synchronizer.
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "raw resets reach the logic only through the redundant term of the synchronizer bypass, whose output in functional mode is the synchronized reset"
 
 # IR drop fed at the modelled bumps, every 40 um for each rail on M9: each bump feeds the two
 # straps of its net under its 16 um pad, at the pad's centre and edges (the power grid stage's list)
