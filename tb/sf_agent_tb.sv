@@ -2,7 +2,8 @@
 // One process per clock samples every output port at the rising edge, hands it to
 // the scoreboard, the peers and the ring checker, and drives the inputs for the next
 // edge with nonblocking assignments. The test named by +test= runs as a sequence of
-// tasks on the falling edges. Everything is checked at the ports.
+// tasks on the falling edges. Some runs go on with further phases after their first
+// one, in the order that run_test gives. Everything is checked at the ports.
 `timescale 1ns / 1ps
 
 module sf_agent_tb;
@@ -22,6 +23,9 @@ module sf_agent_tb;
   // the pin rises (E0), lk_ready rises after E0+255, the ingress-open flag is
   // registered at E0+256 and the ready register at E0+257, sampled at E0+258
   localparam longint READY_AFTER_RELEASE = 260;
+
+  // Ingress opens at most this many edges after the last response that it waits for
+  localparam longint READY_AFTER_ANSWERS = 6;
 
   // clocks, resets and test inputs
   logic core_clk = 1'b0;
@@ -144,12 +148,23 @@ module sf_agent_tb;
   int seed = 1;
   real core_period_ns = 1.25;
 
-  // core-domain state
+  // core-domain state; the domain is in reset at an edge when the pin was sampled low
+  // two edges earlier
   longint core_cycle = 0;
   bit judging = 0;
+  bit core_pin_low_history [2] = '{1, 1};
+  int pin_low_edges = 0;
   int reset_edges = 0;
   longint core_release_cycle = -1;
+  longint core_reset_end_cycle = -1;
   bit awaiting_ready = 0;
+  longint answered_since = -1;
+  bit ready_late_reported = 0;
+  bit flush_late_reported = 0;
+  longint credit_positive_since [PEERS] = '{default: 0};
+  int completion_delay = 0;
+  sf_transaction arriving[$];
+  longint arrival_cycle[$];
   longint first_ready_cycle = -1;
   bit accepted_at_first_ready = 0;
   bit ready_after_reset_checked = 0;
@@ -180,13 +195,27 @@ module sf_agent_tb;
 
   function automatic void core_step();
     bit in_reset;
-    sf_transaction transaction;
     sf_snoop_record record;
     core_cycle++;
     scoreboard.tick(core_cycle);
-    in_reset = !core_rst_n;
+    in_reset = core_pin_low_history[1];
+    core_pin_low_history[1] = core_pin_low_history[0];
+    core_pin_low_history[0] = !core_rst_n;
+    if (!core_rst_n) begin
+      pin_low_edges++;
+    end else if (pin_low_edges > 0) begin
+      pin_low_edges = 0;
+      core_release_cycle = core_cycle;
+    end
     if (in_reset) begin
       reset_edges++;
+    end else if (reset_edges > 0) begin
+      reset_edges = 0;
+      core_reset_end_cycle = core_cycle;
+      awaiting_ready = 1;
+      answered_since = -1;
+      ready_late_reported = 0;
+      flush_late_reported = 0;
     end
 
     // power-on reset: nothing is judged before it has acted
@@ -198,7 +227,10 @@ module sf_agent_tb;
       return;
     end
 
-    // no transfer at any edge at which the core is in reset
+    deliver_completions();
+
+    // no transfer at any edge at which the core is in reset; the first two edges
+    // after the pin falls are normal
     if (in_reset) begin
       if (req0_ready || req1_ready || cpl0_valid || cpl1_valid || snp_valid != 8'd0) begin
         bench_error($sformatf("cycle %0d: transfer offered while the core is in reset (ready %b%b, completion %b%b, snoop %b)",
@@ -235,9 +267,16 @@ module sf_agent_tb;
       if (snp_credit[p]) begin
         peers.credit_sampled(p);
       end
+      if (peers.peer[p].credits == 0) begin
+        credit_positive_since[p] = -1;
+      end else if (credit_positive_since[p] < 0) begin
+        credit_positive_since[p] = core_cycle;
+      end
     end
+    check_flush_timing(in_reset);
 
-    // ingress stays closed until the sweep has ended and every peer is idle
+    // ingress stays closed until the sweep has ended, every FLUSH has gone out and
+    // every snoop, old ones and FLUSH alike, has its response
     if (!in_reset && awaiting_ready && (req0_ready || req1_ready)) begin
       awaiting_ready = 0;
       first_ready_cycle = core_cycle;
@@ -246,11 +285,16 @@ module sf_agent_tb;
         bench_error($sformatf("cycle %0d: request ready %0d cycles after the core reset pin rose, before the sweep could end",
                               core_cycle, core_cycle - core_release_cycle));
       end
+      if (!scoreboard.flushes_sent()) begin
+        bench_error($sformatf("cycle %0d: request ready before every peer got its FLUSH (still owed to %b)", core_cycle,
+                              flushes_owed()));
+      end
       if (!scoreboard.snoops_answered(core_cycle)) begin
-        bench_error($sformatf("cycle %0d: request ready while snoops sent before the core reset are still unanswered",
+        bench_error($sformatf("cycle %0d: request ready while snoops sent before it, or a FLUSH, are still unanswered",
                               core_cycle));
       end
     end
+    check_ready_not_late(in_reset);
 
     // requests accepted at this edge
     if (!in_reset) begin
@@ -258,16 +302,11 @@ module sf_agent_tb;
     end
     check_waits();
 
-    // a core reset acts at its first edge
+    // a core reset acts at its first edge in reset
     if (in_reset && reset_edges == 1) begin
       scoreboard.core_reset();
       peers.core_reset();
       fabric.core_reset();
-    end
-    if (!in_reset && reset_edges > 0) begin
-      reset_edges = 0;
-      core_release_cycle = core_cycle;
-      awaiting_ready = 1;
     end
 
     peers.tick(core_cycle);
@@ -286,8 +325,12 @@ module sf_agent_tb;
     sf_transaction transaction;
     transaction = scoreboard.observe_completion(channel, word, core_cycle);
     if (transaction != null) begin
-      peers.completed(transaction);
-      fabric.completed(transaction);
+      if (completion_delay == 0) begin
+        deliver(transaction);
+      end else begin
+        arriving.push_back(transaction);
+        arrival_cycle.push_back(core_cycle + longint'(completion_delay));
+      end
       completed_per_channel[channel]++;
       if (transaction.completion_cycle - transaction.present_cycle > longest_wait[channel]) begin
         longest_wait[channel] = transaction.completion_cycle - transaction.present_cycle;
@@ -297,6 +340,79 @@ module sf_agent_tb;
         else bench_error($sformatf("%s waited %0d cycles from presentation to completion", transaction.describe(),
                                    transaction.completion_cycle - transaction.present_cycle));
       end
+    end
+  endfunction
+
+  // A completion reaches its GPU after the fabric's delay; the fabric forgot the
+  // requests of before a core reset, and the GPU discards one that it gave up
+  function automatic void deliver(sf_transaction transaction);
+    void'(peers.completed(transaction));
+    if (!transaction.orphaned) begin
+      fabric.completed(transaction);
+    end
+  endfunction
+
+  function automatic void deliver_completions();
+    while (arrival_cycle.size() > 0 && arrival_cycle[0] <= core_cycle) begin
+      deliver(arriving.pop_front());
+      void'(arrival_cycle.pop_front());
+    end
+  endfunction
+
+  function automatic logic [7:0] flushes_owed();
+    logic [7:0] owed;
+    for (int p = 0; p < PEERS; p++) begin
+      owed[p] = scoreboard.flush_due[p];
+    end
+    return owed;
+  endfunction
+
+  // Each port sends its FLUSH in the first cycle after the reset ends, or, without a
+  // credit then, at most three edges after the edge that samples its next credit
+  function automatic void check_flush_timing(bit in_reset);
+    logic [7:0] late;
+    longint deadline;
+    if (in_reset || core_reset_end_cycle < 0 || flush_late_reported) begin
+      return;
+    end
+    late = 8'd0;
+    for (int p = 0; p < PEERS; p++) begin
+      if (scoreboard.flush_due[p] && credit_positive_since[p] >= 0) begin
+        deadline = credit_positive_since[p] + 3;
+        if (deadline < core_reset_end_cycle + 1) begin
+          deadline = core_reset_end_cycle + 1;
+        end
+        late[p] = core_cycle >= deadline;
+      end
+    end
+    if (late != 8'd0) begin
+      bench_error($sformatf("cycle %0d: no FLUSH yet to peers %b, which hold credits (core reset ended at cycle %0d)",
+                            core_cycle, late, core_reset_end_cycle));
+      flush_late_reported = 1;
+    end
+  endfunction
+
+  // Ingress opens soon after everything it waits for is done
+  function automatic void check_ready_not_late(bit in_reset);
+    longint limit;
+    if (in_reset || !awaiting_ready || ready_late_reported) begin
+      return;
+    end
+    if (!scoreboard.flushes_sent() || !scoreboard.snoops_answered(core_cycle)) begin
+      answered_since = -1;
+      return;
+    end
+    if (answered_since < 0) begin
+      answered_since = core_cycle;
+    end
+    limit = answered_since + READY_AFTER_ANSWERS;
+    if (limit < core_release_cycle + READY_AFTER_RELEASE) begin
+      limit = core_release_cycle + READY_AFTER_RELEASE;
+    end
+    if (core_cycle > limit) begin
+      bench_error($sformatf("cycle %0d: request ready still low, although the sweep has ended and every snoop was answered by cycle %0d",
+                            core_cycle, answered_since));
+      ready_late_reported = 1;
     end
   endfunction
 
@@ -361,7 +477,7 @@ module sf_agent_tb;
   // Watchdog
   always @(posedge core_clk) begin
     if (core_cycle > run_limit_cycles) begin
-      $display("watchdog: run exceeded %0d core cycles", run_limit_cycles);
+      bench_error($sformatf("watchdog: run exceeded %0d core cycles", run_limit_cycles));
       $display("BENCH FAIL");
       $finish;
     end
@@ -381,7 +497,7 @@ module sf_agent_tb;
   // Wait until no request, snoop or response is left anywhere
   task automatic wait_settled(int limit, string where);
     int waited = 0;
-    while (!(fabric.idle() && peers.snoops_waiting() == 0 && scoreboard.settled(core_cycle))) begin
+    while (!(fabric.idle() && peers.snoops_waiting() == 0 && arriving.size() == 0 && scoreboard.settled(core_cycle))) begin
       @(negedge core_clk);
       waited++;
       if (waited > limit) begin
@@ -1397,18 +1513,20 @@ module sf_agent_tb;
     foreign_traffic = 1;
     foreign_percent = 30;
 
-    // ring reset while the node performs a write of CONTROL
+    // ring reset while the node performs a write of CONTROL; a response is allowed
+    // only from an edge before the reset acts, which the ring checker enforces
     foreign_traffic = 0;
     wait_ring(2);
     start_and_wait_sampled(1, REG_CONTROL, 32'd0);
     #(1.0);
     ring_rst_n = 1'b0;
-    ring.access_interrupted = 1;
     repeat (12) @(posedge ring_clk);
     #(1.0);
     ring_rst_n = 1'b1;
     if (ring.access_state == 3) begin
-      bench_error("ring reset: the interrupted write was answered");
+      $display("ring reset: the write in progress was answered before the reset acted");
+    end else begin
+      $display("ring reset: the write in progress was cut by the reset");
     end
 
     // an access sampled in the first ring cycle after the reset ends is performed
@@ -1439,11 +1557,11 @@ module sf_agent_tb;
     settle_and_audit("ring reset", 1);
     ring_reset_keeps_toggle();
 
-    // core reset while the node performs a write of CONTROL
+    // core reset while the node performs a write of CONTROL: the core side performs it
+    // at one of the two edges before the reset acts, or answers it with the error bit
     start_and_wait_sampled(1, REG_CONTROL, 32'd0);
     #(0.3);
     core_rst_n = 1'b0;
-    ring.access_interrupted = 1;
     waited = 0;
     while (ring.access_state != 3 && waited < 200) begin
       @(negedge core_clk);
@@ -1451,8 +1569,8 @@ module sf_agent_tb;
     end
     if (ring.access_state != 3) begin
       bench_error("core reset: the interrupted ring access was never answered");
-    end else if (!ring.access_error) begin
-      bench_error("core reset: the interrupted write was answered without error");
+    end else begin
+      $display("core reset: the write in progress was answered with error %0d", ring.access_error);
     end
     ring.access_state = 0;
     wait_core(16);
@@ -1657,6 +1775,616 @@ module sf_agent_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Phases of the second design review
+
+  // Core reset pin low at the given number of core edges: it falls the given time
+  // before an edge and rises the given time after a falling clock edge. Returns after
+  // the first edge that samples the pin high.
+  task automatic core_reset_pulse(int edges, real before_edge_ns, real rise_delay_ns);
+    @(negedge core_clk);
+    #(core_period_ns / 2.0 - before_edge_ns);
+    core_rst_n = 1'b0;
+    wait_core(edges);
+    #(rise_delay_ns);
+    core_rst_n = 1'b1;
+    wait_core(1);
+  endtask
+
+  // Core reset alone between two phases of a run, so that the next phase starts on an
+  // empty filter with every peer idle
+  task automatic reset_between_phases(string next_phase);
+    wait_credits_home(100);
+    core_reset_pulse(5, 0.3, 0.2);
+    wait_ready(int'(READY_AFTER_RELEASE) + 40, {"reset before ", next_phase});
+  endtask
+
+  // Wait until request ready rises after the reset just released
+  task automatic wait_ready(int limit, string where);
+    int waited = 0;
+    wait_core(3);
+    while (awaiting_ready && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (awaiting_ready) begin
+      bench_error($sformatf("%s: request ready did not rise within %0d cycles after the core reset (FLUSH owed to %b)",
+                            where, limit + 3, flushes_owed()));
+    end
+  endtask
+
+  // Wait until the request completes, or, with a peer given, until that peer samples its snoop
+  task automatic wait_request(sf_transaction transaction, int peer, int limit, string where);
+    int waited = 0;
+    while (peer < 0 ? !transaction.completed : transaction.snoops[peer] == null) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        bench_error($sformatf("%s: %s not %s within %0d cycles", where, transaction.describe(),
+                              peer < 0 ? "completed" : $sformatf("snooped at peer %0d", peer), limit));
+        return;
+      end
+    end
+  endtask
+
+  // Two sharers take ownership the legal way, an eviction meets an invalidation, and a
+  // back-invalidation meets a read of another line of its sector, all within a bound
+  task automatic test_two_sharers();
+    logic [42:0] line = address_at(1, 30, 555, 2);
+    sf_transaction eviction;
+    sf_transaction ownership;
+    int current;
+    int next;
+    longint start;
+    int held_before = peers.snoops_held;
+    peers.set_all_delays(2, 4, 1);
+    wait_limit = 200;
+    longest_wait = '{0, 0};
+
+    // GPUs 1 and 2 share the line; each in turn evicts it and asks for ownership, and
+    // the other evicts while the invalidation from that ownership read is in flight
+    void'(request(0, 1, CMD_RDS, line));
+    wait_settled(200, "two sharers set-up");
+    void'(request(1, 2, CMD_RDS, line));
+    wait_settled(200, "two sharers set-up");
+    peers.set_delays(1, 30, 30, 1);
+    peers.set_delays(2, 30, 30, 1);
+    current = 1;
+    next = 2;
+    eviction = request(0, current, CMD_EVICT, line);
+    for (int step = 0; step < 4; step++) begin
+      wait_request(eviction, -1, 200, "two sharers");
+      ownership = request(current - 1, current, CMD_RDO, line);
+      wait_request(ownership, next, 200, "two sharers");
+      eviction = request(next - 1, next, CMD_EVICT, line);
+      current = next;
+      next = 3 - current;
+    end
+    wait_settled(400, "two sharers taking ownership in turn");
+
+    // both evict, then both ask for ownership in one cycle; the first one's completion
+    // reaches its GPU after the other's invalidation, which that GPU holds until then
+    peers.set_all_delays(2, 4, 1);
+    for (int round = 0; round < 2; round++) begin
+      for (int g = 1; g <= 2; g++) begin
+        if (peers.state(g, line_of(line)) == 0) begin
+          void'(request(g - 1, g, CMD_RDS, line));
+          wait_settled(200, "sharing again");
+        end
+      end
+      start = core_cycle + 4;
+      void'(request(0, 1, CMD_EVICT, line, start));
+      void'(request(1, 2, CMD_EVICT, line, start));
+      wait_settled(200, "both evict");
+      completion_delay = 8;
+      start = core_cycle + 4;
+      void'(request(round, 1, CMD_RDO, line, start));
+      void'(request(1 - round, 2, CMD_RDO, line, start));
+      wait_settled(300, "both ask for ownership");
+      completion_delay = 0;
+    end
+
+    // an eviction of the line in flight when another GPU's ownership read invalidates it
+    peers.set_delays(3, 20, 20, 1);
+    for (int spacing = 0; spacing < 4; spacing++) begin
+      logic [42:0] target = address_at(2, 31 + spacing, 556, 1);
+      void'(request(0, 3, CMD_RDS, target));
+      wait_settled(200, "eviction set-up");
+      start = core_cycle + 4;
+      void'(request(0, 4, CMD_RDO, target, start));
+      void'(request(1, 3, CMD_EVICT, target, start + spacing));
+      wait_settled(300, "eviction against an invalidation");
+    end
+    peers.set_all_delays(2, 4, 1);
+
+    // GPU 5 holds line 0 and GPU 4 line 1 of the victim sector. GPU 5 reads line 1
+    // while the back-invalidation is in flight; its own mask leaves line 1 out, so it
+    // answers, where a mask of the whole sector would make it hold the snoop for good.
+    for (int w = 0; w < WAYS; w++) begin
+      if (w == 2) begin
+        void'(request(0, 5, CMD_RDS, address_at(3, 40, 600 + w, 0)));
+        void'(request(0, 4, CMD_RDS, address_at(3, 40, 600 + w, 1)));
+      end else begin
+        void'(request(0, w % 8, CMD_RDS, address_at(3, 40, 600 + w, 0)));
+        void'(request(0, (w + 3) % 8, CMD_RDS, address_at(3, 40, 600 + w, 0)));
+        void'(request(0, (w + 6) % 8, CMD_RDS, address_at(3, 40, 600 + w, 0)));
+      end
+    end
+    wait_settled(400, "victim set-up");
+    peers.set_delays(5, 30, 30, 1);
+    start = core_cycle + 4;
+    void'(request(0, 7, CMD_RDS, address_at(3, 40, 700, 0), start));
+    void'(request(1, 5, CMD_RDS, address_at(3, 40, 602, 1), start + 2));
+    void'(request(1, 6, CMD_RDS, address_at(3, 40, 602, 3), start + 3));
+    wait_settled(400, "back-invalidation against a read of its sector");
+    peers.set_all_delays(2, 4, 1);
+    $display("two sharers: longest wait from presentation %0d and %0d cycles, %0d snoops held by the hold rule",
+             longest_wait[0], longest_wait[1], peers.snoops_held - held_before);
+    if (peers.snoops_held == held_before) begin
+      bench_error("two sharers: no GPU held a snoop, so the hold rule was not exercised");
+    end
+    wait_limit = 0;
+    settle_and_audit("two sharers", 1);
+  endtask
+
+  // One slice fed on both channels after two requests accepted three edges apart: it
+  // must take a lookup every second cycle
+  task automatic test_slot_parity();
+    int slice = 2;
+    longint start;
+    longint window_start;
+    int accepted_start;
+    sf_transaction first;
+    sf_transaction second;
+    real rate;
+    peers.set_all_delays(2, 4, 1);
+    start = core_cycle + 4;
+    first = request(0, 0, CMD_RDS, address_at(slice, 0, 900, 0), start);
+    second = request(1, 1, CMD_RDS, address_at(slice, 1, 900, 0), start + 3);
+    for (int k = 0; k < 380; k++) begin
+      void'(request(k % 2, 2 + k % 6, CMD_RDS, address_at(slice, 2 + k % 250, 901 + k / 250, k % 4), start + 4));
+    end
+    while (core_cycle < start + 40) begin
+      @(negedge core_clk);
+    end
+    window_start = core_cycle;
+    accepted_start = fabric.channel[0].accepted + fabric.channel[1].accepted;
+    wait_core(600);
+    rate = real'(fabric.channel[0].accepted + fabric.channel[1].accepted - accepted_start) /
+           real'(core_cycle - window_start);
+    if (second.accept_cycle - first.accept_cycle != 3) begin
+      bench_error($sformatf("slot parity: the first two requests were accepted at cycles %0d and %0d, not three apart",
+                            first.accept_cycle, second.accept_cycle));
+    end
+    $display("FIGURE single_slice_rate %0.3f", rate);
+    if (rate < 0.495 || rate > 0.505) begin
+      bench_error($sformatf("slot parity: one slice took %0.3f lookups per cycle, expected 0.5", rate));
+    end
+    settle_and_audit("slot parity", 1);
+  endtask
+
+  // A register write driven after the next ring edge and sampled at the one after it
+  // (S = now + 15 ns), with the ring reset pin falling at the given offset from S and
+  // staying low for the given number of ring cycles. Returns when the pin rises.
+  task automatic write_cut_by_ring_reset(logic [7:0] address, logic [31:0] data, real offset, int length,
+                                         output int cut_state, output bit cut_error, output longint reset_delay);
+    ring.start_access(1, address, data);
+    #(15.0 + offset);
+    ring_rst_n = 1'b0;
+    #(10.0 * real'(length));
+    ring_rst_n = 1'b1;
+    cut_state = ring.access_state;
+    cut_error = ring.access_error;
+    reset_delay = ring.reset_acted_cycle - ring.access_taken_cycle;
+    if (cut_state != 3 && cut_state != 4) begin
+      bench_error($sformatf("ring reset %0.1f ns from the request: the request was not taken (state %0d)", offset,
+                            cut_state));
+    end
+  endtask
+
+  // A write of CONTROL cut by a ring reset whose pin falls at several offsets from the
+  // ring edge that samples the request, so that the reset acts while the access crosses
+  // to the core or comes back. The write is performed at most once, never after the
+  // node leaves reset, and a request in the first ring cycle after the reset is performed.
+  task automatic test_ring_reset_access();
+    real offsets [5] = '{-15.0, -5.0, 3.0, 9.0, 14.0};
+    int lengths [2] = '{4, 10};
+    bit answered;
+    bit error;
+    int cut_state;
+    bit cut_error;
+    longint reset_delay;
+    logic [31:0] first_value;
+    logic [31:0] later_value;
+    string response_text;
+    string write_text;
+    foreach (lengths[l]) begin
+      foreach (offsets[o]) begin
+        @(negedge ring_clk);
+        write_cut_by_ring_reset(REG_CONTROL, 32'd0, offsets[o], lengths[l], cut_state, cut_error, reset_delay);
+
+        // sampled in the first ring cycle after the reset ends
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ring_access(0, REG_CONTROL, 32'd0, answered, error, first_value);
+        if (!answered || error || first_value > 32'd1) begin
+          bench_error($sformatf("ring reset %0.1f ns from the request, %0d cycles: the read in the first ring cycle after it answered %0d error %0d data 0x%08h",
+                                offsets[o], lengths[l], answered, error, first_value));
+        end
+        if (cut_state == 3 && !cut_error && first_value != 32'd0) begin
+          bench_error("ring reset: a write answered without error was not performed");
+        end
+        wait_ring(30);
+        ring_read(REG_CONTROL, later_value);
+        if (later_value != first_value) begin
+          bench_error($sformatf("ring reset %0.1f ns from the request: CONTROL changed from 0x%08h to 0x%08h after the reset",
+                                offsets[o], first_value, later_value));
+        end
+        response_text = cut_state == 3 ? "answered before the reset acted" : "no response";
+        write_text = first_value == 32'd0 ? "performed" : "not performed";
+        $display("ring reset %0.1f ns from the request, %0d cycles, acting %0d ring edges after the request: %s, write %s",
+                 offsets[o], lengths[l], reset_delay, response_text, write_text);
+        if (first_value == 32'd0) begin
+          model.write_register(REG_CONTROL, 32'd0);
+          ring_write(REG_CONTROL, 32'd1, 0);
+        end
+      end
+    end
+    injection_cut_by_ring_reset(offsets, lengths);
+    settle_and_audit("ring reset access", 1);
+  endtask
+
+  // The same cuts with a write of INJECT that arms a slice, while a stream of reads
+  // allocates one fresh set of that slice every four cycles until well after the reset.
+  // Each performance of the write after a read has taken the error arms the slice again,
+  // so a write performed twice leaves two sets with an error, which the sweep of every
+  // set of the stream counts in COUNT_CORRECTED. A second performance with a cleared
+  // payload shows in INJECT. A performance is allowed, but not required. Each cut takes
+  // an odd number of accesses, so the request toggle meets the reset at both values.
+  task automatic injection_cut_by_ring_reset(real offsets [5], int lengths [2]);
+    int index;
+    int slice;
+    int first_set;
+    int stream;
+    logic [42:0] lines [$];
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    bit answered;
+    bit error;
+    int cut_state;
+    bit cut_error;
+    longint reset_delay;
+    bit performed;
+    int unsigned corrected_before;
+    int unsigned found;
+    string where;
+    string response_text;
+    string write_text;
+
+    // starting INJECT fields
+    ring_write(REG_INJECT, {16'd0, 2'd3, 6'd33, 6'd22, 1'b0, 1'b0}, 0);
+    corrected_before = model.count_corrected;
+    foreach (lengths[l]) begin
+      foreach (offsets[o]) begin
+        index = l * 5 + o;
+        slice = index % 4;
+        first_set = 100 + 40 * (index / 4);
+        where = $sformatf("ring reset %0.1f ns from an INJECT request, %0d cycles", offsets[o], lengths[l]);
+        old_value = model.read_register(REG_INJECT);
+        value = {16'd0, 2'(slice), 6'(40 + index), 6'(3 + 5 * index), 1'b0, 1'b1};
+        stream = int'((15.0 + offsets[o] + 10.0 * real'(lengths[l]) + 50.0) / (4.0 * core_period_ns)) + 1;
+        lines.delete();
+        @(negedge ring_clk);
+        for (int i = 0; i < stream; i++) begin
+          lines.push_back(address_at(slice, first_set + i, 800 + index, 0));
+          void'(request(0, i % 8, CMD_RDS, lines[i], core_cycle + 4 * i));
+        end
+        write_cut_by_ring_reset(REG_INJECT, value, offsets[o], lengths[l], cut_state, cut_error, reset_delay);
+
+        // sampled in the first ring cycle after the reset ends
+        @(posedge ring_clk);
+        @(posedge ring_clk);
+        ring_access(0, REG_ID, 32'd0, answered, error, data);
+        if (!answered || error || data != ID_VALUE) begin
+          bench_error($sformatf("%s: the read in the first ring cycle after it answered %0d error %0d data 0x%08h", where,
+                                answered, error, data));
+        end
+        wait_settled(400, {where, ": stream"});
+
+        // performed once or never
+        ring_read(REG_INJECT, data);
+        performed = data == (value & ~32'd1);
+        if (!performed && data != old_value) begin
+          bench_error($sformatf("%s: INJECT reads 0x%08h, expected 0x%08h once performed or 0x%08h", where, data,
+                                value & ~32'd1, old_value));
+        end
+        if (cut_state == 3 && !cut_error && !performed) begin
+          bench_error($sformatf("%s: a write answered without error was not performed", where));
+        end
+        if (performed) begin
+          model.write_register(REG_INJECT, value & ~32'd1);
+        end
+
+        // sweep of the stream's sets
+        foreach (lines[i]) begin
+          void'(request(0, i % 8, CMD_EVICT, lines[i]));
+        end
+        wait_settled(400, {where, ": sweep"});
+        ring_read(REG_COUNT_CORRECTED, data);
+        found = data - corrected_before;
+        corrected_before = data;
+        if (found != (performed ? 1 : 0)) begin
+          bench_error($sformatf("%s: sets of the stream with the injected error %0d, expected %0d", where, found,
+                                performed ? 1 : 0));
+        end
+        ring_read(REG_ERROR_LOG, data);
+        if (performed && data[31:8] == {16'd0, 1'b1, 1'b0, 2'(slice), 4'd0} && int'(data[7:0]) >= first_set &&
+            int'(data[7:0]) < first_set + stream) begin
+          model.corrected_found(slice, int'(data[7:0]), 0);
+        end
+        if (!model.register_matches(REG_ERROR_LOG, data)) begin
+          bench_error($sformatf("%s: ERROR_LOG reads 0x%08h, expected %s", where, data,
+                                performed ? "a corrected error in way 0 of a set of the stream" :
+                                $sformatf("0x%08h", model.read_register(REG_ERROR_LOG))));
+        end
+        expect_model_register(REG_ERROR_STATUS, {where, ": ERROR_STATUS"});
+        response_text = cut_state == 3 ? "answered before the reset acted" : "no response";
+        write_text = performed ? "performed" : "not performed";
+        $display("%s, acting %0d ring edges after the request: %s, write %s", where, reset_delay, response_text,
+                 write_text);
+        ring_write(REG_ERROR_STATUS, 32'h3, 0);
+      end
+    end
+  endtask
+
+  // GPU 1 owns a line when a core reset alone clears the filter: the FLUSH makes it
+  // drop the line before anyone else can be granted it
+  task automatic test_core_reset_coherence();
+    logic [42:0] line = address_at(2, 45, 321, 1);
+    sf_transaction second;
+    logic [31:0] status;
+    int flushes_before [PEERS];
+    peers.set_all_delays(2, 4, 1);
+    void'(request(0, 1, CMD_RDO, line));
+    wait_settled(200, "exclusive owner");
+    wait_credits_home(100);
+    if (peers.state(1, line_of(line)) != 2) begin
+      bench_error("core reset coherence: GPU 1 did not get the line exclusive");
+    end
+    foreach (flushes_before[p]) begin
+      flushes_before[p] = peers.flushes_answered[p];
+    end
+
+    // peer 5 answers its FLUSH only after the sweep, so ingress must wait for it
+    peers.set_delays(5, 330, 330, 1);
+    core_reset_pulse(6, 0.4, 0.2);
+    second = request(1, 2, CMD_RDO, line);
+    while (core_cycle < core_release_cycle + 270) begin
+      @(negedge core_clk);
+    end
+    ring_read(REG_STATUS, status);
+    if (status[0] != 1'b1 || status[1] != 1'b0) begin
+      bench_error($sformatf("core reset coherence: STATUS 0x%08h after the sweep with a FLUSH unanswered", status));
+    end
+    wait_ready(600, "core reset coherence");
+    if (first_ready_cycle - core_release_cycle < 330) begin
+      bench_error($sformatf("core reset coherence: request ready %0d cycles after the pin rose, before peer 5 answered its FLUSH",
+                            first_ready_cycle - core_release_cycle));
+    end
+    wait_settled(300, "ownership read after the core reset");
+    foreach (flushes_before[p]) begin
+      if (peers.flushes_answered[p] - flushes_before[p] != 1) begin
+        bench_error($sformatf("core reset coherence: peer %0d answered %0d FLUSH after the core reset", p,
+                              peers.flushes_answered[p] - flushes_before[p]));
+      end
+    end
+    if (!second.completed) begin
+      bench_error($sformatf("core reset coherence: %s did not complete", second.describe()));
+    end
+    for (int g = 0; g < PEERS; g++) begin
+      if (peers.state(g, line_of(line)) != (g == 2 ? 2 : 0)) begin
+        bench_error($sformatf("core reset coherence: GPU %0d holds the line in state %0d after GPU 2's ownership read", g,
+                              peers.state(g, line_of(line))));
+      end
+    end
+    peers.set_all_delays(2, 4, 1);
+    settle_and_audit("core reset coherence", 1);
+  endtask
+
+  // GPU 1 holds a FORWARD for a line whose completion waits in the agent when a core
+  // reset alone discards that completion: it answers the FORWARD on the FLUSH
+  task automatic test_core_reset_held();
+    logic [42:0] line = address_at(1, 50, 77, 2);
+    sf_transaction first;
+    sf_transaction second;
+    sf_snoop_record held_snoop;
+    int waited;
+    peers.set_all_delays(2, 4, 1);
+    cpl_hold[0] = 1;
+    first = request(0, 1, CMD_RDS, line);
+    waited = 0;
+    while (!(first.accepted && cpl0_valid) && waited < 60) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!cpl0_valid) begin
+      bench_error("core reset held: the completion of GPU 1's read was not offered");
+    end
+    second = request(1, 2, CMD_RDS, line);
+    wait_request(second, 1, 100, "core reset held");
+    held_snoop = second.snoops[1];
+    wait_core(30);
+    if (held_snoop == null || held_snoop.response_cycle >= 0) begin
+      bench_error("core reset held: GPU 1 did not hold the FORWARD for the line whose completion it waits for");
+    end
+    core_reset_pulse(5, 0.2, 0.3);
+    cpl_hold[0] = 0;
+    wait_ready(int'(READY_AFTER_RELEASE) + 40, "core reset held");
+    if (held_snoop != null && (held_snoop.response_cycle <= core_reset_end_cycle || held_snoop.data_supplied)) begin
+      bench_error($sformatf("core reset held: the held FORWARD was answered at cycle %0d with data %0d, expected on the FLUSH without data",
+                            held_snoop.response_cycle, held_snoop.data_supplied));
+    end
+    if (first.completed || !first.given_up || !second.given_up) begin
+      bench_error("core reset held: the GPUs did not give up the requests taken before the core reset");
+    end
+    if (peers.state(1, line_of(line)) != 0) begin
+      bench_error("core reset held: GPU 1 installed a line whose request it gave up");
+    end
+
+    // the line can be read again
+    void'(request(0, 1, CMD_RDS, line));
+    void'(request(1, 2, CMD_RDS, line));
+    settle_and_audit("core reset held", 1);
+  endtask
+
+  // A lone FORWARD and a lone completion from a result. Without a reset (edge_shift -1)
+  // the run measures their edges; otherwise the core reset pin falls before_ns ahead of
+  // the FORWARD's edge (edge_shift 0) or the edge before it (1), so the FORWARD is
+  // sampled at the first or second edge after the pin falls, which are normal edges.
+  task automatic phase_probe(int index, int edge_shift, real before_ns, inout int snoop_latency,
+                             inout int completion_latency);
+    int holder = index % 8;
+    int reader = (index + 3) % 8;
+    int other = (index + 5) % 8;
+    logic [42:0] held_line = address_at(index % 4, 150 + index, 40, 0);
+    logic [42:0] missed_line = address_at((index + 1) % 4, 150 + index, 41, 1);
+    longint start;
+    longint fall_edge;
+    sf_transaction forward_request;
+    sf_transaction miss_request;
+    void'(request(0, holder, CMD_RDS, held_line));
+    wait_settled(200, "phase probe set-up");
+    wait_credits_home(100);
+    start = core_cycle + 6;
+    forward_request = request(0, reader, CMD_RDS, held_line, start);
+    miss_request = request(1, other, CMD_RDS, missed_line, start);
+    if (edge_shift < 0) begin
+      wait_settled(200, "phase probe");
+      snoop_latency = forward_request.snoops[holder] == null ? 0 : int'(forward_request.snoops[holder].issue_cycle - start);
+      completion_latency = int'(miss_request.completion_cycle - start);
+      $display("reset phase: FORWARD sampled %0d and completion %0d edges after acceptance", snoop_latency,
+               completion_latency);
+      return;
+    end
+    fall_edge = start + longint'(snoop_latency - edge_shift);
+    while (core_cycle < fall_edge - 1) begin
+      @(negedge core_clk);
+    end
+    #(core_period_ns / 2.0 - before_ns);
+    core_rst_n = 1'b0;
+    wait_core(4);
+    core_rst_n = 1'b1;
+    if (forward_request.accept_cycle != start || miss_request.accept_cycle != start) begin
+      bench_error($sformatf("reset phase: probe accepted at cycles %0d and %0d, planned %0d", forward_request.accept_cycle,
+                            miss_request.accept_cycle, start));
+    end
+    if (forward_request.snoops[holder] == null ||
+        forward_request.snoops[holder].issue_cycle != start + longint'(snoop_latency)) begin
+      bench_error($sformatf("reset phase: the FORWARD due at cycle %0d, edge %0d after the pin fell %0.2f ns before edge %0d, was not sent",
+                            start + snoop_latency, edge_shift + 1, before_ns, fall_edge));
+    end
+    if (start + longint'(completion_latency) <= fall_edge + 1 &&
+        miss_request.completion_cycle != start + longint'(completion_latency)) begin
+      bench_error($sformatf("reset phase: the completion due at cycle %0d, before the reset acted, was not transferred",
+                            start + completion_latency));
+    end
+    wait_ready(600, "reset phase probe");
+    wait_settled(300, "reset phase probe");
+  endtask
+
+  // Credit counts against the peers': with the credits kept back, each peer gets exactly
+  // as many snoops as its count allows, four peers at a time
+  task automatic check_credit_counts(int round);
+    logic [42:0] lines [PEERS][5];
+    int credits_before [PEERS];
+    int snoops_before [PEERS];
+    for (int p = 0; p < PEERS; p++) begin
+      for (int i = 0; i < 5; i++) begin
+        lines[p][i] = address_at((p + i) % 4, 200 + i, 3000 + round * 64 + p * 8 + i, i % 4);
+        void'(request((p + i) % 2, p, CMD_RDS, lines[p][i]));
+      end
+    end
+    wait_settled(400, "credit check set-up");
+    wait_credits_home(100);
+    for (int half = 0; half < 2; half++) begin
+      for (int p = 4 * half; p < 4 * half + 4; p++) begin
+        peers.peer[p].withhold_credits = 1;
+        credits_before[p] = peers.peer[p].credits;
+        snoops_before[p] = scoreboard.snoops_to[p];
+        for (int i = 0; i < 5; i++) begin
+          void'(request((p + i) % 2, (p + 1 + i) % 8, CMD_RDS, lines[p][i]));
+        end
+      end
+      wait_core(80);
+      for (int p = 4 * half; p < 4 * half + 4; p++) begin
+        if (scoreboard.snoops_to[p] - snoops_before[p] != credits_before[p]) begin
+          bench_error($sformatf("reset phase: peer %0d got %0d snoops without returning credits, its credit count is %0d",
+                                p, scoreboard.snoops_to[p] - snoops_before[p], credits_before[p]));
+        end
+        peers.peer[p].withhold_credits = 0;
+      end
+      wait_settled(400, "credit check");
+      wait_credits_home(100);
+    end
+  endtask
+
+  // Core reset pulses at many phases of core_clk, in traffic that snoops every peer
+  task automatic test_reset_phase();
+    real fall_before_edge [5] = '{0.01, 0.02, 0.03, 0.05, 0.6};
+    real rise_delay [5] = '{0.1, 0.5, 0.02, 0.3, 0.6};
+    int widths [5] = '{3, 20, 5, 11, 4};
+    real probe_before_edge [4] = '{0.01, 0.05, 0.03, 0.02};
+    int snoop_latency = 0;
+    int completion_latency = 0;
+    int accepted_before;
+    int held_before = peers.snoops_held;
+    int discarded_before = peers.completions_discarded;
+    peers.set_all_delays(3, 6, 1);
+
+    // snoops and completions at the first and second edge after the pin falls
+    phase_probe(0, -1, 0.0, snoop_latency, completion_latency);
+    for (int k = 0; k < 4; k++) begin
+      phase_probe(k + 1, k % 2, probe_before_edge[k], snoop_latency, completion_latency);
+    end
+
+    // traffic with snoops to every peer, completions reaching the GPUs late
+    fabric.random_working_set(4, 10);
+    fabric.cross_channel_exclusive = 1;
+    fabric.shared_target_percent = 60;
+    fabric.percent_rds = 50;
+    fabric.percent_rdo = 35;
+    fabric.percent_evict = 15;
+    for (int k = 0; k < 5; k++) begin
+      for (int p = 0; p < PEERS; p++) begin
+        peers.set_delays(p, 5, 40, 1 + (p + k) % 4);
+      end
+      completion_delay = 20;
+      fabric.channel[0].generate_requests = 1;
+      fabric.channel[1].generate_requests = 1;
+      wait_core(120);
+      $display("reset phase: pulse of %0d edges falling %0.2f ns before an edge, %0d snoops waiting at the peers",
+               widths[k], fall_before_edge[k], peers.snoops_waiting());
+      core_reset_pulse(widths[k], fall_before_edge[k], rise_delay[k]);
+      wait_ready(800, "reset phase");
+      accepted_before = fabric.channel[0].accepted + fabric.channel[1].accepted;
+      wait_core(30);
+      if (fabric.channel[0].accepted + fabric.channel[1].accepted == accepted_before) begin
+        bench_error("reset phase: traffic did not resume after the core reset");
+      end
+      fabric.channel[0].generate_requests = 0;
+      fabric.channel[1].generate_requests = 0;
+      wait_settled(600, "reset phase traffic");
+      completion_delay = 0;
+      peers.set_all_delays(3, 6, 1);
+      check_credit_counts(k);
+      expect_model_register(REG_STATUS, "STATUS after a core reset in traffic");
+    end
+    $display("reset phase: %0d snoops held by the hold rule, %0d late completions discarded after a FLUSH",
+             peers.snoops_held - held_before, peers.completions_discarded - discarded_before);
+    settle_and_audit("reset phase", 1);
+  endtask
+
+  // ------------------------------------------------------------------
   // Run
 
   initial begin
@@ -1699,20 +2427,52 @@ module sf_agent_tb;
     end
   end
 
+  task automatic phase(string name);
+    $display("phase %s at cycle %0d", name, core_cycle);
+  endtask
+
+  // runs and their phases
   task automatic run_test();
     power_on();
     case (test_name)
       "workload": test_workload();
-      "latency": test_latency();
-      "same_line_sets": test_same_line_sets();
+      "latency": begin
+        test_latency();
+        phase("slot_parity");
+        reset_between_phases("slot_parity");
+        test_slot_parity();
+      end
+      "same_line_sets": begin
+        test_same_line_sets();
+        phase("two_sharers");
+        test_two_sharers();
+      end
       "backpressure": test_backpressure();
       "hot_line": test_hot_line();
       "credits": test_credits();
       "ecc": test_ecc();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "core_reset": begin
+        test_core_reset();
+        phase("core_reset_coherence");
+        test_core_reset_coherence();
+        phase("core_reset_held");
+        test_core_reset_held();
+        phase("reset_phase");
+        test_reset_phase();
+      end
+      "ring_reset": begin
+        test_ring_reset();
+        phase("ring_reset_access");
+        test_ring_reset_access();
+      end
       "registers": test_registers();
       "random": test_random();
+      "two_sharers": test_two_sharers();
+      "slot_parity": test_slot_parity();
+      "ring_reset_access": test_ring_reset_access();
+      "core_reset_coherence": test_core_reset_coherence();
+      "core_reset_held": test_core_reset_held();
+      "reset_phase": test_reset_phase();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     scoreboard.report_unsettled(core_cycle);

@@ -20,6 +20,11 @@ package sf_bench_pkg;
   localparam int KIND_FORWARD = 0;
   localparam int KIND_INVALIDATE = 1;
   localparam int KIND_BACK_INVALIDATE = 2;
+  localparam int KIND_FLUSH = 3;
+
+  // the one FLUSH word: kind 3, entry 31, every other field zero
+  localparam int FLUSH_ENTRY = 31;
+  localparam logic [63:0] FLUSH_WORD = {7'd0, 3'd0, 5'(FLUSH_ENTRY), 4'd0, 2'(KIND_FLUSH), 43'd0};
 
   // completion status
   localparam int STATUS_SHARED = 0;

@@ -289,7 +289,8 @@ package sf_fabric_driver_pkg;
       id_in_use.delete(transaction.channel * 65536 + int'(transaction.transaction_id));
     endfunction
 
-    // Core reset: requests in flight are forgotten, the presented ones stay
+    // Core reset: the counts of requests in flight start again from the presented ones,
+    // which stay presented and are taken once ingress opens
     function void core_reset();
       for (int c = 0; c < 2; c++) begin
         for (int key = 0; key < SET_KEYS; key++) begin
@@ -305,7 +306,6 @@ package sf_fabric_driver_pkg;
           line_in_flight[channel[c].current.line] = 1;
           set_outstanding[c][channel[c].current.set_key]++;
           id_in_use[c * 65536 + int'(channel[c].current.transaction_id)] = 1;
-          peers.presented(channel[c].current);
         end
       end
     endfunction

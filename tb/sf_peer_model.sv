@@ -1,10 +1,13 @@
 // The eight peers: snoop intake, credits, responses with the hold rule, and the GPU caches.
 `timescale 1ns / 1ps
-// Each peer takes every snoop the agent sends (checking that the agent held a credit),
-// returns one credit after its credit delay and answers after its response delay. A
-// snoop for a line whose read the GPU has outstanding is held until the completion
-// arrives, as the interface requires of the peers. The caches follow completions and
-// snoops, and every grant is checked against the other GPUs' copies.
+// Each peer takes every snoop the agent sends (checking that the agent held a credit)
+// into its input buffer, takes it out after its credit delay and returns the credit then,
+// and answers after its response delay, never before it has taken the snoop. A snoop for
+// a line whose read the GPU has outstanding is held until the completion arrives, as the
+// interface requires of the peers. A FLUSH is never held: the GPU answers every snoop
+// ahead of it, gives up the requests the agent took before its reset, drops every line
+// and then answers the FLUSH. The caches follow completions and snoops, and every grant
+// is checked against the other GPUs' copies.
 package sf_peer_model_pkg;
 
   import sf_bench_pkg::*;
@@ -53,7 +56,8 @@ package sf_peer_model_pkg;
 
   class sf_peer;
     sf_snoop_record inbox[$];
-    longint credit_due[$];
+    sf_snoop_record input_buffer[$];
+    longint take_due[$];
     int credits;
     int response_delay_min;
     int response_delay_max;
@@ -63,7 +67,8 @@ package sf_peer_model_pkg;
 
     function new();
       inbox.delete();
-      credit_due.delete();
+      input_buffer.delete();
+      take_due.delete();
       credits = POWER_ON_CREDITS;
       response_delay_min = 4;
       response_delay_max = 4;
@@ -81,8 +86,11 @@ package sf_peer_model_pkg;
     // GPU caches: key line * 8 + GPU, value 1 shared or 2 exclusive
     byte cache [longint];
     sf_line_pool holdings [PEERS * SLICES];
-    int outstanding [longint];
+    sf_transaction outstanding [longint];
     int pending_reads [longint];
+    int flushes_answered [PEERS];
+    int snoops_held;
+    int completions_discarded;
 
     // values driven in this cycle
     bit response_valid [PEERS];
@@ -100,10 +108,13 @@ package sf_peer_model_pkg;
         response_data[p] = 16'd0;
         response_record[p] = null;
         credit_pulse[p] = 0;
+        flushes_answered[p] = 0;
       end
       for (int i = 0; i < PEERS * SLICES; i++) begin
         holdings[i] = new();
       end
+      snoops_held = 0;
+      completions_discarded = 0;
     endfunction
 
     function void set_delays(int peer_number, int response_min, int response_max, int credit);
@@ -148,7 +159,7 @@ package sf_peer_model_pkg;
         bench_error($sformatf("testbench presented a second request of one GPU for one line: %s",
                               transaction.describe()));
       end
-      outstanding[key] = 1;
+      outstanding[key] = transaction;
       if (transaction.command == CMD_EVICT) begin
         set_state(transaction.requester, transaction.line, 0);
       end
@@ -160,11 +171,18 @@ package sf_peer_model_pkg;
       end
     endfunction
 
-    // Completion received: the GPU takes its copy, checked against the others
-    function void completed(sf_transaction transaction);
+    // Completion reaching its GPU, which takes its copy, checked against the others.
+    // One for a request given up on a FLUSH is discarded and returns 0.
+    function bit completed(sf_transaction transaction);
       longint key = transaction.line * 8 + longint'(transaction.requester);
-      outstanding.delete(key);
-      pending_reads.delete(key);
+      if (transaction.given_up) begin
+        completions_discarded++;
+        return 0;
+      end
+      if (outstanding.exists(key) && outstanding[key] == transaction) begin
+        outstanding.delete(key);
+        pending_reads.delete(key);
+      end
       if (transaction.command == CMD_RDS || transaction.command == CMD_RDO) begin
         for (int g = 0; g < PEERS; g++) begin
           if (g != transaction.requester) begin
@@ -177,11 +195,15 @@ package sf_peer_model_pkg;
         end
         set_state(transaction.requester, transaction.line, transaction.command == CMD_RDO ? 2 : 1);
       end
+      return 1;
     endfunction
 
-    // a snoop waits while its GPU has a read of its line outstanding
+    // a snoop waits while its GPU has a read of its line outstanding, unless a FLUSH released it
     function bit held(sf_snoop_record record);
       longint first_line;
+      if (record.kind == KIND_FLUSH || record.released) begin
+        return 0;
+      end
       if (record.kind != KIND_BACK_INVALIDATE) begin
         return pending_reads.exists(line_of(record.address) * 8 + longint'(record.peer));
       end
@@ -202,7 +224,8 @@ package sf_peer_model_pkg;
       end
       target.credits--;
       target.inbox.push_back(record);
-      target.credit_due.push_back(cycle + longint'(target.credit_delay));
+      target.input_buffer.push_back(record);
+      target.take_due.push_back(cycle + longint'(target.credit_delay));
     endfunction
 
     // Credit pulse sampled by the agent
@@ -229,6 +252,40 @@ package sf_peer_model_pkg;
       end
     endfunction
 
+    // Core reset of the agent: what it took and has not completed will never complete
+    function void core_reset();
+      foreach (outstanding[key]) begin
+        if (outstanding[key].accepted) begin
+          outstanding[key].orphaned = 1;
+        end
+      end
+    endfunction
+
+    // FLUSH answered: the GPU gives up its orphaned requests and drops every line of this home
+    function void flush(int gpu);
+      longint keys[$];
+      foreach (outstanding[key]) begin
+        if (int'(key & 7) == gpu && outstanding[key].orphaned) begin
+          keys.push_back(key);
+        end
+      end
+      foreach (keys[k]) begin
+        outstanding[keys[k]].given_up = 1;
+        outstanding.delete(keys[k]);
+        pending_reads.delete(keys[k]);
+      end
+      keys.delete();
+      foreach (cache[key]) begin
+        if (int'(key & 7) == gpu) begin
+          keys.push_back(key);
+        end
+      end
+      foreach (keys[k]) begin
+        set_state(gpu, keys[k] >> 3, 0);
+      end
+      flushes_answered[gpu]++;
+    endfunction
+
     // Choose the responses and credits driven in this cycle (sampled at cycle + 1)
     function void tick(longint cycle);
       for (int p = 0; p < PEERS; p++) begin
@@ -238,39 +295,48 @@ package sf_peer_model_pkg;
         response_data[p] = 16'd0;
         response_record[p] = null;
         credit_pulse[p] = 0;
+
+        // oldest snoop out of the input buffer, with its credit
+        if (target.take_due.size() > 0 && target.take_due[0] <= cycle + 1 && !target.withhold_credits) begin
+          sf_snoop_record record = target.input_buffer.pop_front();
+          void'(target.take_due.pop_front());
+          record.taken = 1;
+          credit_pulse[p] = 1;
+          if (record.kind == KIND_FLUSH) begin
+            foreach (target.inbox[i]) begin
+              target.inbox[i].released = 1;
+            end
+          end
+        end
+
+        // a FLUSH is answered only after every snoop ahead of it
         foreach (target.inbox[i]) begin
           sf_snoop_record record = target.inbox[i];
           if (record.due_cycle < 0 && !held(record)) begin
             record.due_cycle = cycle + longint'(random.range(target.response_delay_min, target.response_delay_max));
+          end else if (record.due_cycle < 0 && !record.counted_held) begin
+            record.counted_held = 1;
+            snoops_held++;
           end
-          if (record.due_cycle >= 0 && record.due_cycle <= cycle + 1 && chosen < 0) begin
+          if (record.taken && record.due_cycle >= 0 && record.due_cycle <= cycle + 1 && chosen < 0 &&
+              (record.kind != KIND_FLUSH || i == 0)) begin
             chosen = i;
           end
         end
         if (chosen >= 0 && !target.withhold_responses) begin
           sf_snoop_record record = target.inbox[chosen];
           target.inbox.delete(chosen);
-          apply(record);
+          if (record.kind == KIND_FLUSH) begin
+            flush(p);
+          end else begin
+            apply(record);
+          end
           response_valid[p] = 1;
           response_data[p] = {10'd0, record.data_supplied, 5'(record.entry)};
           response_record[p] = record;
           scoreboard.response_sampled(record, cycle + 1);
         end
-        if (target.credit_due.size() > 0 && target.credit_due[0] <= cycle + 1 && !target.withhold_credits) begin
-          void'(target.credit_due.pop_front());
-          credit_pulse[p] = 1;
-        end
       end
-    endfunction
-
-    // Core reset of the agent: the GPUs drop what it tracked and forget their requests
-    function void core_reset();
-      cache.delete();
-      for (int i = 0; i < PEERS * SLICES; i++) begin
-        holdings[i].clear();
-      end
-      outstanding.delete();
-      pending_reads.delete();
     endfunction
 
     function int snoops_waiting();
@@ -284,7 +350,7 @@ package sf_peer_model_pkg;
     function int credits_waiting();
       int count = 0;
       for (int p = 0; p < PEERS; p++) begin
-        count += peer[p].credit_due.size();
+        count += peer[p].input_buffer.size();
       end
       return count;
     endfunction

@@ -227,6 +227,20 @@ package sf_reference_model_pkg;
       end
     endfunction
 
+    // corrected error from the registers
+    function void corrected_found(int slice, int set_index, int way);
+      count_corrected++;
+      error_status[0] = 1'b1;
+      if (!error_log[15]) begin
+        error_log = {1'b1, 1'b0, 2'(slice), 4'(way), 8'(set_index)};
+      end
+    endfunction
+
+    // a FLUSH counts in COUNT_SNOOPS like any other snoop
+    function void flush_sampled();
+      count_snoops++;
+    endfunction
+
     // register writes as the core domain performs them
     function void write_register(logic [7:0] address, logic [31:0] data);
       if (address == REG_CONTROL) begin

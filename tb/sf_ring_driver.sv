@@ -4,8 +4,10 @@
 // checks every message the node puts out: others' messages and responses pass one
 // ring cycle later unchanged, a request while the node is busy is answered at once
 // with an error, and every other output must be the response to the access in
-// progress. Messages the node samples in reset, or in the three cycles after the
-// reset pin rises, may be dropped.
+// progress. The node is in reset from the third ring edge after its reset pin is
+// sampled low until the third edge after it is sampled high. It ignores what it
+// samples in reset, and its output is low in the cycle after each edge in reset.
+// An access taken before the node's reset gets no response once the reset acts.
 package sf_ring_driver_pkg;
 
   import sf_bench_pkg::*;
@@ -17,13 +19,14 @@ package sf_ring_driver_pkg;
     // what the node sampled at the previous edge
     bit previous_valid;
     logic [47:0] previous_word;
-    bit previous_lenient;
     bit previous_in_reset;
 
-    // access in progress: 0 none, 1 queued, 2 taken by the node, 3 answered
+    // access in progress: 0 none, 1 queued, 2 taken by the node, 3 answered,
+    // 4 cut by a ring reset (no response may follow)
     int access_state;
     logic [47:0] access_word;
-    bit access_interrupted;
+    longint access_taken_cycle;
+    longint reset_acted_cycle;
     bit access_error;
     logic [31:0] access_data;
 
@@ -31,10 +34,11 @@ package sf_ring_driver_pkg;
     int busy_answers;
     int free_slots_waited;
 
-    // reset of the ring node as the pins show it
-    int cycles_since_release;
-    int reset_edges;
-    bit reset_low;
+    // reset of the ring node: pin sampled low at the last two edges, node in reset
+    // at this edge and at the previous one
+    bit pin_low_history [2];
+    bit in_reset;
+    bit in_reset_previous;
 
     bit drive_valid;
     logic [47:0] drive_word;
@@ -46,18 +50,18 @@ package sf_ring_driver_pkg;
       node = node_id;
       previous_valid = 0;
       previous_word = 48'd0;
-      previous_lenient = 1;
       previous_in_reset = 1;
-      reset_edges = 0;
+      pin_low_history = '{1, 1};
+      in_reset = 1;
+      in_reset_previous = 1;
       access_state = 0;
       access_word = 48'd0;
-      access_interrupted = 0;
+      access_taken_cycle = -1;
+      reset_acted_cycle = -1;
       access_error = 0;
       access_data = 32'd0;
       busy_answers = 0;
       free_slots_waited = 0;
-      cycles_since_release = 0;
-      reset_low = 1;
       drive_valid = 0;
       drive_word = 48'd0;
       cycle = 0;
@@ -68,7 +72,6 @@ package sf_ring_driver_pkg;
     function void start_access(bit write, logic [7:0] address, logic [31:0] data);
       access_word = ring_word(node, 0, write, 0, address, write ? data : {8'hA5, address, 16'h3C5A});
       access_state = 1;
-      access_interrupted = 0;
       access_error = 0;
       access_data = 32'd0;
       send_queue.push_back(access_word);
@@ -111,7 +114,6 @@ package sf_ring_driver_pkg;
     // One ring edge: check the node's output, then choose what to drive
     function void tick(longint edge_number, bit reset_pin, bit in_valid, logic [47:0] in_word, bit out_valid,
                        logic [47:0] out_word);
-      bit lenient_now;
       bit expect_pass;
       bit expect_busy;
       cycle = edge_number;
@@ -120,29 +122,25 @@ package sf_ring_driver_pkg;
                  in_valid, in_word, out_valid, out_word, access_state);
       end
 
-      // node reset as seen at this edge
-      if (!reset_pin) begin
-        reset_low = 1;
-        reset_edges++;
-        cycles_since_release = 0;
-      end else if (reset_low) begin
-        reset_low = 0;
-        reset_edges = 0;
-        cycles_since_release = 1;
-      end else if (cycles_since_release > 0 && cycles_since_release < 8) begin
-        cycles_since_release++;
+      // node reset at this edge: the pin as sampled two edges earlier
+      in_reset_previous = in_reset;
+      in_reset = pin_low_history[1];
+      pin_low_history[1] = pin_low_history[0];
+      pin_low_history[0] = !reset_pin;
+      if (in_reset && !in_reset_previous) begin
+        reset_acted_cycle = edge_number;
       end
-      lenient_now = reset_low || (cycles_since_release > 0 && cycles_since_release <= 3);
 
       // what the message sampled at the previous edge calls for
       expect_pass = 0;
       expect_busy = 0;
-      if (previous_valid && !previous_lenient) begin
+      if (previous_valid && !previous_in_reset) begin
         if (own_request(previous_word)) begin
           if (access_state == 2) begin
             expect_busy = 1;
           end else if (access_state == 1 && previous_word == access_word) begin
             access_state = 2;
+            access_taken_cycle = edge_number - 1;
             free_slots_waited = 0;
           end else begin
             bench_error($sformatf("ring: testbench sent an unexpected own request 0x%012h", previous_word));
@@ -150,13 +148,13 @@ package sf_ring_driver_pkg;
         end else begin
           expect_pass = 1;
         end
-      end else if (previous_valid && previous_lenient && own_request(previous_word) && access_state == 1 &&
+      end else if (previous_valid && own_request(previous_word) && access_state == 1 &&
                    previous_word == access_word) begin
-        access_state = 2;
+        access_state = 4;
       end
 
       // the node's output at this edge
-      if (reset_edges >= 2 && out_valid) begin
+      if (in_reset_previous && out_valid) begin
         bench_error($sformatf("ring: output 0x%012h while the ring node is in reset", out_word));
       end else if (previous_valid && previous_in_reset && out_valid && out_word == previous_word) begin
         bench_error($sformatf("ring: message 0x%012h sampled in reset was passed on", out_word));
@@ -175,34 +173,36 @@ package sf_ring_driver_pkg;
           busy_answers++;
         end
       end else if (out_valid) begin
-        if (previous_valid && previous_lenient && !own_request(previous_word) && out_word == previous_word) begin
-          passed++;
-        end else if (access_state == 2 && int'(out_word[2:0]) == node && out_word[3] &&
+        if (access_state == 2 && int'(out_word[2:0]) == node && out_word[3] &&
                      out_word[15:8] == access_word[15:8] && out_word[4] == access_word[4]) begin
-          check_response(out_word, access_word, access_interrupted, "response");
+          check_response(out_word, access_word, 0, "response");
           access_state = 3;
           access_error = out_word[5];
           access_data = out_word[47:16];
         end else begin
           bench_error($sformatf("ring: unexpected output 0x%012h", out_word));
         end
-      end else if (access_state == 2 && !access_interrupted && !reset_low) begin
+      end else if (access_state == 2 && !in_reset) begin
         free_slots_waited++;
         if (free_slots_waited == 9) begin
           bench_error($sformatf("ring: no response to 0x%012h within 8 free ring cycles", access_word));
         end
       end
 
+      // a ring reset that acts before the response cuts the access
+      if (in_reset && access_state == 2) begin
+        access_state = 4;
+      end
+
       // the node samples this edge's input
       previous_valid = in_valid;
       previous_word = in_word;
-      previous_lenient = lenient_now;
-      previous_in_reset = reset_low;
+      previous_in_reset = in_reset;
 
-      // drive for the next edge
+      // drive for the next edge, unless the node will be in reset at it
       drive_valid = 0;
       drive_word = 48'd0;
-      if (!reset_low && send_queue.size() > 0) begin
+      if (!pin_low_history[1] && send_queue.size() > 0) begin
         drive_valid = 1;
         drive_word = send_queue.pop_front();
       end

@@ -28,12 +28,20 @@ package sf_scoreboard_pkg;
     int set_key;
     longint due_cycle;
 
+    // the peer's handling
+    bit taken;
+    bit released;
+    bit counted_held;
+
     function new();
       response_cycle = -1;
       due_cycle = -1;
       owner = null;
       set_key = -1;
       data_supplied = 0;
+      taken = 0;
+      released = 0;
+      counted_held = 0;
     endfunction
 
     function bit answered_before(longint cycle);
@@ -74,6 +82,8 @@ package sf_scoreboard_pkg;
     logic [1:0] inject_kind;
     logic [WAYS-1:0] fresh;
     int retire_rank;
+    bit orphaned;
+    bit given_up;
 
     function new(int channel_number, int gpu, int command_code, logic [42:0] byte_address,
                  logic [15:0] id);
@@ -104,6 +114,8 @@ package sf_scoreboard_pkg;
       inject_kind = 2'd0;
       fresh = '0;
       retire_rank = -1;
+      orphaned = 0;
+      given_up = 0;
     endfunction
 
     function logic [63:0] word();
@@ -174,6 +186,10 @@ package sf_scoreboard_pkg;
     longint last_snoop_cycle;
     int retired_count;
 
+    // a FLUSH is owed to each peer after every core reset, power-on included
+    bit flush_due [PEERS];
+    int snoops_to [PEERS];
+
     function new(sf_reference_model reference);
       model = reference;
       for (int key = 0; key < SET_KEYS; key++) begin
@@ -196,6 +212,10 @@ package sf_scoreboard_pkg;
       completions_seen = 0;
       last_snoop_cycle = -1;
       retired_count = 0;
+      for (int p = 0; p < PEERS; p++) begin
+        flush_due[p] = 1;
+        snoops_to[p] = 0;
+      end
     endfunction
 
     function sf_set_window window(int key);
@@ -657,14 +677,11 @@ package sf_scoreboard_pkg;
       record.requester = int'(word[56:54]);
       record.issue_cycle = cycle;
       snoops_seen++;
+      snoops_to[peer]++;
       text = record.describe();
       if (word[63:57] != 7'd0) begin
         bench_error($sformatf("nonzero reserved bits in %s: word 0x%016h", text, word));
       end
-      if (record.entry >= ENTRIES || record.entry / 6 != slice_of(record.address)) begin
-        bench_error($sformatf("entry index outside the six of slice %0d in %s", slice_of(record.address), text));
-      end
-      last_snoop_cycle = cycle;
 
       // keep only snoops whose responses the agent may not have counted yet
       foreach (live[k]) begin
@@ -673,6 +690,29 @@ package sf_scoreboard_pkg;
         end
       end
       live = kept;
+
+      // exactly one FLUSH per peer after each core reset, before any other snoop
+      if (record.kind == KIND_FLUSH) begin
+        if (word != FLUSH_WORD) begin
+          bench_error($sformatf("malformed FLUSH: %s, word 0x%016h", text, word));
+        end
+        if (!flush_due[peer]) begin
+          bench_error($sformatf("%s: FLUSH without a core reset since the last one", text));
+        end
+        flush_due[peer] = 0;
+        model.flush_sampled();
+        live.push_back(record);
+        return record;
+      end
+      if (flush_due[peer]) begin
+        bench_error($sformatf("%s sent before the FLUSH that must follow the core reset", text));
+        flush_due[peer] = 0;
+      end
+      if (record.entry >= ENTRIES || record.entry / 6 != slice_of(record.address)) begin
+        bench_error($sformatf("entry index outside the six of slice %0d in %s", slice_of(record.address), text));
+      end
+      last_snoop_cycle = cycle;
+
       if (record.kind == KIND_FORWARD || record.kind == KIND_INVALIDATE) begin
         if (record.address[6:0] != 7'd0 || record.mask != 4'd0) begin
           bench_error($sformatf("malformed line snoop: %s", text));
@@ -707,12 +747,13 @@ package sf_scoreboard_pkg;
           target.back_invalidations.push_back(record);
         end
         active[record.set_key] = 1;
-      end else begin
-        bench_error($sformatf("snoop of unused kind: %s", text));
       end
 
       // one entry per group, and never two entries in flight on one line or sector
       foreach (live[k]) begin
+        if (live[k].kind == KIND_FLUSH) begin
+          continue;
+        end
         if (live[k].entry == record.entry && !same_group(live[k], record)) begin
           bench_error($sformatf("%s reuses the entry of %s, which is still waiting for its response", text,
                                 live[k].describe()));
@@ -833,7 +874,19 @@ package sf_scoreboard_pkg;
       for (int s = 0; s < SLICES; s++) begin
         inject_armed[s] = 0;
       end
+      for (int p = 0; p < PEERS; p++) begin
+        flush_due[p] = 1;
+      end
       model.core_reset();
+    endfunction
+
+    function bit flushes_sent();
+      for (int p = 0; p < PEERS; p++) begin
+        if (flush_due[p]) begin
+          return 0;
+        end
+      end
+      return 1;
     endfunction
 
     function int outstanding();
