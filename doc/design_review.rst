@@ -174,6 +174,108 @@ it.
      - message model M5, M6 and M7, ``random``
 
 
+
+Cases against the requirements
+==============================
+
+Six more cases were found by reading the architecture against the requirements
+and working each case step by step through it. The design already handled
+three of them. The other three changed the architecture and became findings R14
+to R16. Each changed design was checked against the requirements by working
+its failing case through it, and the last sentence of each of these fixes says
+why the case no longer fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - GPUs 1 and 2 hold X shared and both send an RDO of X. The first RDO
+       invalidates the other GPU, which holds the INVALIDATE because its own RDO
+       of X has no completion yet, while that RDO waits at ingress behind the
+       first one's entry. The same happens with an EVICT of X in flight from the
+       holding GPU, and with a back-invalidation of X's sector while a GPU's read
+       of another line of that sector waits.
+     - serious
+     - None needed, as R13 already covers it. There are no upgrades, a GPU holds
+       a snoop only for the line of its own outstanding RDS or RDO, a GPU
+       evicting a line answers at once, and each peer's back-invalidation mask
+       holds only the lines that peer holds.
+     - ``same_line_sets`` (second phase), message model M5, M6 and M7
+   * - 2
+     - GPU 1 holds X exclusive with no snoop outstanding when a core reset alone
+       clears the filter. GPU 2's RDO of X then misses, allocates a way and
+       completes exclusive without a snoop, while GPU 1 still holds X, possibly
+       modified.
+     - serious
+     - R14. After every core reset each peer port sends one FLUSH (snoop kind 3,
+       entry 31) as its first snoop. A GPU answers it only after it has answered
+       its held snoops, given up its requests taken before the reset and dropped
+       every line homed at the agent, writing modified lines back, and ingress
+       opens only when every FLUSH has been answered. GPU 1 has thus dropped X
+       and written it back before GPU 2's RDO is taken, which then completes
+       with GPU 2 as the only holder.
+     - ``core_reset`` (second phase)
+   * - 3
+     - Under the read-slot rule of R5, one gap of three edges between two reads
+       of a busy slice puts a later write on the edge that the next read needs.
+       From then on the slice reads every third edge under one lookup every two
+       cycles, and its backlog grows.
+     - serious
+     - None needed, as R10 already replaced the rule. A read is never 1, 3 or 5
+       edges after an earlier read, so a busy slice reads every second edge.
+     - ``latency`` (second phase), pipeline model M8
+   * - 4
+     - GPU 1's RDS of X completes from its result, but the completion waits with
+       ``cpl0_ready`` low. GPU 2's RDS of X forwards to GPU 1, which holds the
+       FORWARD until its completion arrives. A core reset alone discards that
+       completion, so GPU 1 never answers, peer 1's outstanding count never
+       reaches zero and ingress never opens.
+     - serious
+     - R15. The FLUSH of R14, which a GPU never holds and on which it answers
+       every snoop it holds. A peer returns a snoop's credit when it takes the
+       snoop from its input buffer, even if it then holds it, so the FLUSH can
+       always be sent. GPU 1 now answers the held FORWARD and then the FLUSH,
+       peer 1's count reaches zero, and ingress opens after the sweep.
+     - ``core_reset`` (third phase)
+   * - 5
+     - A ring reset falls while a register write crosses to the core. Under the
+       rule first given for R8, the ring side in reset loads the core's
+       synchronized acknowledge toggle, so its request toggle flips back and forth while the
+       reset lasts, and the core takes each flip as a new request and performs
+       false accesses.
+     - serious
+     - None needed. The ring node already keeps its request toggle, address and
+       data unchanged through a ring reset and stays busy until the acknowledge
+       arrives, so the write is performed at most once.
+     - ``ring_reset`` (second phase)
+   * - 6
+     - The reset synchronizer cleared its output as soon as the pin fell, so the
+       fall reached the gate of ``snpP_valid`` and the update logic of the
+       retained credit and outstanding counters along untimed paths of
+       different delay. A fall just before an edge could keep a snoop from the
+       peer while its credit was spent and its response expected, or let the
+       peer sample a snoop that the counters missed, and the counts then stay
+       wrong through every later core reset.
+     - serious
+     - R16. Both reset pins pass the two-flop synchronizer on assertion too, and
+       in functional mode reach nothing but its first stage. The second stage
+       drives the output gates and every register of its domain, the counters'
+       update logic included, as an ordinary single-cycle path. A domain is in
+       reset from the third edge after the fall, and a pin must stay low for at
+       least 3 cycles. Wherever the fall lands, the gates and the counters see
+       the same reset value at every edge, so the counts follow what the peer
+       samples.
+     - ``core_reset`` (fourth phase), and a static timing check that in the ``func`` mode no
+       path leads from a reset pin to any register but its synchronizer's first
+       stage
+
+
 Model counterexamples
 =====================
 

@@ -114,12 +114,14 @@ on every signal of the channel in both directions.
 Every port is timed with a ``BUFx4`` driver and a 10 fF load.
 
 ``core_rst_n`` and ``ring_rst_n`` are active low and may come from any source,
-without a relation to the clocks. The block asserts them at once and releases
-them through its own synchronizers. Each may be asserted alone while the other
-domain runs, with the effects given in the Snoop-filter agent interface, section
-Resets. At power-on both must be low together for at least 8 ring cycles with
-both clocks running, because only that clears the peer credit counts. The block
-itself needs an overlap of 3 cycles of each clock to recognize power-on.
+without a relation to the clocks. The block passes both their assertion and
+their release through its own synchronizers, so each pin must stay low for a
+few cycles of its own clock with that clock running. Each may be asserted alone
+while the other domain runs. The shortest pulse and the effects of each reset
+are given in the Snoop-filter agent interface, section Resets. At power-on both
+must be low together for at least 8 ring cycles with both clocks running,
+because only that clears the peer credit counts. The block itself needs an
+overlap of 3 cycles of each clock to recognize power-on.
 
 
 Power

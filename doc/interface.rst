@@ -99,19 +99,25 @@ Snoop
    Bits       Field            Meaning
    =========  ===============  =====================================================
    [42:0]     address          line address ([6:0] zero) for FORWARD and INVALIDATE,
-                               sector address ([8:0] zero) for BACK_INVALIDATE
-   [44:43]    kind             0 FORWARD, 1 INVALIDATE, 2 BACK_INVALIDATE, 3 unused
+                               sector address ([8:0] zero) for BACK_INVALIDATE,
+                               zero for FLUSH
+   [44:43]    kind             0 FORWARD, 1 INVALIDATE, 2 BACK_INVALIDATE, 3 FLUSH
    [48:45]    line mask        BACK_INVALIDATE: the lines of the sector that peer P
                                holds, bit *n* for line *n*, otherwise zero
-   [53:49]    entry            pending-table entry 0 to 23, echoed in the response
+   [53:49]    entry            pending-table entry 0 to 23, or 31 for FLUSH, which
+                               is never a table entry, echoed in the response
    [56:54]    requester        FORWARD: the GPU to send the line to. INVALIDATE: the
-                               requester of the transaction. BACK_INVALIDATE: zero
+                               requester of the transaction. BACK_INVALIDATE and
+                               FLUSH: zero
    [63:57]    zero
    =========  ===============  =====================================================
 
 A FORWARD asks the peer to send its copy of the line to the requester and keep a
 shared copy. An INVALIDATE asks it to drop the line. A BACK_INVALIDATE asks it to
-drop every line in the mask.
+drop every line in the mask. A FLUSH asks the GPU to clear its state with this
+agent, because a core reset has cleared the filter. The agent sends one FLUSH to
+every peer after each core reset (section Resets), and what the GPU does on it
+is given in section Requirements on the fabric and the peers.
 
 Response
 --------
@@ -121,7 +127,7 @@ Response
    =========  ===============  =====================================================
    Bits       Field            Meaning
    =========  ===============  =====================================================
-   [4:0]      entry            the entry field of the snoop answered
+   [4:0]      entry            the entry field of the snoop answered, 31 for a FLUSH
    [5]        data supplied    the peer sent the line to the requester (FORWARD only)
    [15:6]     zero
    =========  ===============  =====================================================
@@ -140,17 +146,18 @@ accepts up to two requests per cycle.
 
 Snoops have no ready. The agent holds a credit count for each peer, 4 after
 power-on. It sends a snoop to P only while P's count is above zero, and each
-snoop takes one credit. ``snpP_valid`` is high for one cycle per snoop, and
-snoops to one peer may follow each other in consecutive cycles. Each one-cycle
-pulse on ``snpP_credit`` returns one credit.
+snoop, a FLUSH included, takes one credit. ``snpP_valid`` is high for one cycle
+per snoop, and snoops to one peer may follow each other in consecutive cycles.
+Each one-cycle pulse on ``snpP_credit`` returns one credit.
 
 Responses have no ready either. ``rspP_valid`` is high for one cycle per
 response, and a peer may send a response and return a credit in the same cycle.
 In normal operation every response finds its entry waiting for it, because a
 line entry retires only after its completion has read the payload and a
-back-invalidation entry only at its last response. Only after a core reset alone
-can a response find no entry. It is then counted against the peer's outstanding
-snoops and dropped (section A response and a reset).
+back-invalidation entry only at its last response. A response can find no entry
+only between a core reset, power-on included, and the opening of ingress, and
+the response to a FLUSH never has one. Such a response is counted against the
+peer's outstanding snoops and dropped (section A response and a reset).
 
 
 Transactions
@@ -275,10 +282,10 @@ A response and a reset
 
 A response is counted against its peer's outstanding-snoop count in every cycle,
 during a core reset too. After a core reset, ingress stays closed until every
-peer has answered every snoop sent before the reset, so every response that
-arrives during that time belongs to an old snoop and is counted and dropped. A
-response never reaches an entry allocated after the reset. A ring reset has no
-effect on responses.
+peer has answered every snoop sent before the reset and its FLUSH (section
+Resets), so every response that arrives during that time belongs to an old snoop
+or to a FLUSH and is counted and dropped. A response never reaches an entry
+allocated after the reset. A ring reset has no effect on responses.
 
 Two results in one cycle
 ------------------------
@@ -325,10 +332,12 @@ Requirements on the fabric and the peers
 
 The agent relies on the following. The testbench's fabric and peers obey every
 rule that concerns the ports. The testbench carries no line data, so the rules
-on data are checked by the message model alone.
+on data are checked by the message model alone. That model has no resets, so
+the write-back of modified lines on a FLUSH is checked by neither.
 
 * A GPU has at most one request outstanding for a line, from the transfer of the
-  request to the arrival of its completion.
+  request to the arrival of its completion, or until it gives the request up on
+  a FLUSH.
 * A GPU sends RDS or RDO only for a line it does not hold, and EVICT only for a
   line it holds. There are no upgrades. A GPU that holds a line shared and needs
   it exclusive sends an EVICT and then, after the EVICT's completion, an RDO.
@@ -337,8 +346,8 @@ on data are checked by the message model alone.
 * A GPU holds a snoop only while it waits for the completion of an RDS or RDO,
   and only if the snoop names that request's line: a FORWARD or INVALIDATE of
   the line, or a BACK_INVALIDATE whose mask covers it. It holds such a snoop
-  until that completion has arrived, and answers every other snoop without
-  waiting for its own requests.
+  until that completion has arrived or a FLUSH comes, and answers every other
+  snoop without waiting for its own requests. A GPU never holds a FLUSH.
 * A GPU whose EVICT of a line is outstanding answers snoops for that line at
   once. It answers a FORWARD without data (response bit 5 at 0).
 * A GPU that answers a FORWARD from an exclusive copy writes the line back and
@@ -352,8 +361,21 @@ on data are checked by the message model alone.
   of the line's sector has retired, so memory then holds every write-back.
 * A peer answers every snoop with exactly one response, carrying the snoop's
   entry, in any order and after any delay.
-* A peer returns one credit for every snoop it has taken, with one pulse of
-  ``snpP_credit``, and never holds more than 4 credits' worth of snoops.
+* A peer returns a snoop's credit, with one pulse of ``snpP_credit``, once it
+  has taken the snoop from its input buffer, whether it answers the snoop then
+  or holds it. A held snoop therefore keeps no credit, so the agent can always
+  send a FLUSH, and the agent never has more than 4 snoops to one peer without
+  their credits.
+* On a FLUSH, a GPU first answers every snoop from that agent that it holds,
+  without data. It then gives up every request that the agent took before its
+  reset, because no completion will come for it. A completion that still
+  reaches the GPU for such a request is discarded, and its line is not
+  installed. The GPU then drops every line homed at the agent's memory port,
+  writing modified lines back, and finally answers the FLUSH with response
+  bit 5 at 0.
+* A request that the fabric still holds at a request port, with valid high and
+  not yet transferred, is not given up. It is taken once ingress opens and
+  completes as usual.
 * The fabric does not make ``cplC_ready`` depend on any snoop's response, and
   keeps ``reqC_valid`` and ``reqC_data`` stable until the transfer.
 * During power-on, while both resets are low, no peer sends a credit or a
@@ -370,6 +392,13 @@ request waits for that entry. Upgrades are excluded even with the narrow rule.
 A GPU that held a line shared could otherwise answer another GPU's INVALIDATE
 while the completion of its own RDO is in flight, and then install the line
 exclusive without the filter's knowledge.
+
+The FLUSH rules are needed because a core reset clears the filter while the
+GPUs still hold lines, and clears the completion queues while GPUs may hold
+snoops that wait for those completions. Without the FLUSH, a later request could
+miss on a line that another GPU still holds and complete without a snoop, and a
+GPU holding a snoop whose completion was lost would never answer it, so ingress
+would never open again (design review R14 and R15).
 
 
 Register ring
@@ -463,7 +492,9 @@ ID is 0x5F0A_0000 with ``WAYS`` in its low bits, so it reads 0x5F0A_0008 at
    Bits    Field             Meaning
    ======  ================  ==================================================
    [0]     init done         every slice has finished its initialization sweep
-   [1]     peers idle        no peer has a snoop without its response
+   [1]     peers idle        every peer port has sent its FLUSH since the last
+                             core reset, and no peer has a snoop without its
+                             response
    [12:8]  occupancy         pending-table entries in use, 0 to 24
    ======  ================  ==================================================
 
@@ -526,7 +557,8 @@ lookups.
    ============================  ==================================================
    COUNT_REQUESTS                transfers at either request port, two in a cycle
                                  when both channels transfer
-   COUNT_SNOOPS                  ``snpP_valid`` pulses of all peers
+   COUNT_SNOOPS                  ``snpP_valid`` pulses of all peers, the FLUSH
+                                 after each core reset included
    COUNT_HITS                    lookup results that hit, EVICT and reserved
                                  commands included
    COUNT_MISSES                  lookup results that miss, EVICT and reserved
@@ -548,24 +580,31 @@ equal COUNT_REQUESTS once the agent is idle.
 Resets
 ======
 
-Each domain has its own reset, and each can be asserted alone. A domain's logic
-is in reset from the moment its reset pin falls until the third rising edge of
-its clock after the pin rises, because the release passes a two-stage
-synchronizer. Reset ends at that edge. When ``test_mode`` is 1, the pins reach
-the logic directly.
+Each domain has its own reset, and each can be asserted alone. Both the fall
+and the rise of a reset pin pass a two-stage synchronizer in the pin's own
+domain. A domain is therefore in reset from the third rising edge of its clock
+after the pin falls until the third rising edge after the pin rises, and reset
+ends at that edge, which is the first normal one. At the first and second edges
+after the pin falls, the domain's ports transfer normally, and those transfers
+count like any other. A reset pin must stay low for at least 3 cycles of its own
+clock, with that clock running. When ``test_mode`` is 1, the pins reach the
+logic directly.
 
 Core reset alone
 ----------------
 
-While ``core_rst_n`` is low:
+While the core domain is in reset:
 
-* ``reqC_ready``, ``cplC_valid`` and ``snpP_valid`` are low. They fall as soon
-  as the pin falls, so no request is taken, no completion is offered and no snoop
-  is sent at any edge at which the core domain is in reset.
-* Requests taken before the reset get no completion. Snoops not yet sent are
-  dropped.
+* ``reqC_ready``, ``cplC_valid`` and ``snpP_valid`` are low in every cycle that
+  ends at an edge at which the domain is in reset, that is from the cycle after
+  the second edge after ``core_rst_n`` falls. No request is taken, no completion
+  is offered and no snoop is sent at those edges.
+* Requests taken before the reset, those taken at the first and second edges
+  after the pin falls included, get no completion. Completions not yet taken and
+  snoops not yet sent are dropped.
 * Every ``snpP_credit`` pulse is added to P's credit count, and every response is
-  counted against P's outstanding-snoop count and dropped.
+  counted against P's outstanding-snoop count and dropped. Both counts match the
+  snoops that each peer sampled before the reset.
 * The ring node passes messages through, and answers every access for this node
   with the error bit set.
 
@@ -574,22 +613,52 @@ The reset clears the filter, the pending table, every queue, the registers
 does not clear the credit counts or the outstanding-snoop counts. These are
 cleared only when both resets are low together.
 
-After the reset ends, each slice sweeps all 256 sets of all ways, which takes
-256 cycles. ``reqC_ready`` rises once every slice has finished its sweep, every
-peer has answered every snoop sent before the reset, and CONTROL bit 0 is 1. The
-first request then taken is handled as on an empty filter, and its snoops, if
-any, can go out at once, since the credits were kept. Register accesses whose
-request is sampled at or after the first ring cycle that starts after the core
-reset ends are performed normally, including during the sweep.
+After the reset ends, every peer port sends one FLUSH. It is the first snoop
+that the port sends after the reset, and it goes out as soon as the port holds
+a credit, normally in the first cycle after the reset ends, so that the peer
+samples it at the next edge. A port without a credit sends it so that the peer
+samples it at most 3 edges after the edge that samples the returning credit
+pulse. The FLUSH takes a credit and counts as an outstanding snoop like any
+other, and its response is counted and dropped.
+Meanwhile each slice sweeps all 256 sets of all ways, which takes 256 cycles.
+
+``reqC_ready`` rises once every slice has finished its sweep, every peer port has
+sent its FLUSH, every peer has answered every snoop sent to it (those from before
+the reset and the FLUSH), and CONTROL bit 0 is 1, at most 6 edges after the
+last of these. By then no GPU holds a line
+homed at this agent's port or waits for the completion of a request taken before
+the reset. The first request then taken is handled as on an empty filter, which
+now matches what the GPUs hold. Its snoops, if any, can go out at once, since
+the credits were kept. Register accesses whose request is sampled at or after
+the first ring cycle that starts after the core reset ends are performed
+normally, including during the sweep.
+
+Each further core reset before the GPUs have answered adds one FLUSH to a peer's
+outstanding count, which holds 31. With at most 24 snoops to one peer from the
+table, up to 7 core resets in a row can find a peer that has not answered.
+
+For example, GPU 1's RDS of an untracked line X misses and completes from its
+result, but ``cpl0_ready`` is low, so the completion waits in channel 0's queue.
+GPU 2's RDS of X then hits with GPU 1 as the other sharer, and GPU 1 receives a
+FORWARD. It returns the credit and holds the snoop until its own completion
+arrives. A core reset now clears the completion queue, so that completion never
+comes. After the reset GPU 1 receives its FLUSH. It answers the held FORWARD
+without data, gives up its RDS of X, drops every line homed at this agent's port
+and answers the FLUSH, and GPU 2 gives up its own RDS of X on its FLUSH. Both of
+GPU 1's responses are counted and dropped. ``reqC_ready`` rises once the other
+peers have answered their FLUSH too and the sweep has ended.
 
 Ring reset alone
 ----------------
 
-While ``ring_rst_n`` is low, ``ring_in`` is ignored, and ``ring_out_valid`` is
-low from the first ``ring_clk`` edge after the pin falls, so messages that reach
-the node then are lost. The reset clears the ring node's output register, its
-pending response and its waiting state, but not its request toggle. Core traffic
-and the registers are not affected.
+While the ring node is in reset, ``ring_in`` is ignored, and ``ring_out_valid``
+is low from the third ``ring_clk`` edge after ``ring_rst_n`` falls, so messages
+that reach the node from that edge on are lost. Messages sampled at the first
+and second edges after the fall are passed on or taken as usual, and a request
+taken then is an access in flight across the reset, as described below. The
+reset clears the ring node's output register, its pending response and its
+waiting state, but not its request toggle. Core traffic and the registers are
+not affected.
 
 An access that is in flight between the domains when the ring reset falls is
 performed in the core domain at most once, and before the ring node leaves
@@ -601,11 +670,12 @@ after a shorter pulse can therefore answer the first request with the busy
 error. After a reset of at least 4 ring cycles, a request sampled in the first
 ring cycle after the reset ends is performed.
 
-An access that the core domain has not yet performed when a core reset falls
-ends with the error bit set and is never performed after the reset. One that the
-core domain performed just before the reset is answered normally. The core side, while in reset, takes the ring side's synchronized request toggle
-as its acknowledge toggle, so that neither a request edge is lost nor one made up,
-and its response register holds the error bit.
+An access that the core domain has not yet performed when it enters reset ends
+with the error bit set and is never performed after the reset. One that the core
+domain performed just before the reset is answered normally. The core side,
+while in reset, takes the ring side's synchronized request toggle as its
+acknowledge toggle, so that neither a request edge is lost nor one made up, and
+its response register holds the error bit.
 
 Both resets together
 --------------------
@@ -614,7 +684,9 @@ Power-on holds both resets low together for at least 8 ring cycles, with both
 clocks running. The agent needs an overlap of at least 3 cycles of each clock to
 recognize power-on, so the 8 ring cycles leave a margin. Power-on clears
 everything above, sets every peer's credit count to 4 and its outstanding-snoop
-count to 0, and clears both handshake toggles.
+count to 0, and clears both handshake toggles. As after every core reset, each
+peer port then sends its FLUSH, and ingress opens only once every peer has
+answered it.
 
 
 Test ports

@@ -356,8 +356,8 @@ Top
      - two grants per channel, entry allocation, payload write, snoop hand-over,
        completion write
    * - snoop issue
-     - per peer a 4-slot queue, a credit counter and an outstanding-response
-       counter, one shared table reader
+     - per peer a 4-slot queue, a credit counter, an outstanding-response
+       counter and the FLUSH after a core reset, one shared table reader
    * - completion
      - per channel 10 gated slots and an output register
    * - ring node
@@ -405,9 +405,9 @@ Ingress and dispatch
 
 Each channel has a head register and a skid register. ``reqC_ready`` is a
 register meaning "skid empty", ANDed with the ingress-open flag, CONTROL bit 0
-and the synchronized core reset, so it falls with the reset pin. Ingress opens
-after a reset once all four ``lk_ready`` are high and every peer's outstanding
-count is zero.
+and the synchronized core reset (section Clocks, resets and test). Ingress opens
+after a reset once all four ``lk_ready`` are high, every peer port has sent its
+FLUSH and every peer's outstanding count is zero.
 
 A head that matches a pending entry (a line entry on its line, a sector entry on
 its sector) waits and holds its channel. When both heads can go to one slice in
@@ -503,6 +503,16 @@ queued snoop leaves per cycle. Queue room (at least two free slots) is
 registered. ``snpP_credit`` and the responses are registered before they are
 counted, in every state. The credit and outstanding counts follow the snoops that
 the peer actually samples, and they are cleared only at power-on.
+
+After every core reset, power-on included, each port sends one FLUSH before any
+other snoop, as soon as it holds a credit. The port keeps a flag that the reset
+sets and that clears when the peer samples the FLUSH. No other snoop can be made
+while any flag is set, because ingress opens only after every port has sent its
+FLUSH. The FLUSH takes a credit and counts as an outstanding snoop, and its
+response, like every response while ingress is closed, is counted and dropped. A
+port is idle, for STATUS and for the opening of ingress, when its flag is clear
+and its outstanding count is zero. Why the FLUSH is needed is explained in the
+Snoop-filter agent interface, section Requirements on the fabric and the peers.
 
 Completion
 ----------
@@ -624,8 +634,8 @@ GPU. With more it passed 60 million states in 35 minutes, so it was cut down to
 two. A response reaches the table in the step in which the peer answers. The
 model has no snoop credits, because two entries give at most two snoops per
 peer, below the four credits. It leaves out the payload macro ports, channel
-fairness and starvation (design review R4), resets (R7, R8), ECC errors and the
-reserved command.
+fairness and starvation (design review R4), resets and the FLUSH (R7, R8 and R14
+to R16), ECC errors and the reserved command.
 
 The pipeline model leaves out ownership reads, which differ from shared reads
 only in the word written, more ways and GPUs, ECC, injection, the sweep, the
@@ -641,8 +651,8 @@ The models forced these decisions, each stated in its place:
   write-back and forwarded data no later than the response, and the memory read
   after the completion (interface, section Requirements on the fabric and the
   peers)
-* a response without its entry only after a core reset alone (interface,
-  section Handshakes)
+* a response without its entry only after a core reset (interface, section
+  Handshakes)
 * the read slots with edge r+5 never a read, and the bypass at spacings 2 and 4
   (sections Read slots and Bypass)
 * at least four result places per slice (section Ingress and dispatch)
@@ -798,21 +808,45 @@ the test enable) gate each entry's fields, each result-queue slot and head, each
 completion-queue slot, each peer-queue slot, each peer's snoop data register,
 each slice's lookup register, and the ring node's access and response registers.
 
-``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
-asynchronously and released through a two-stage synchronizer in its own domain
-(``sf_reset_sync``). Functional flops use synchronous resets, because the ASAP7
-scan flops have no asynchronous reset. A domain's logic leaves reset at the third
-rising edge of its clock after the reset pin rises. The effect of each reset
-alone is given in the Snoop-filter agent interface, section Resets.
+``core_rst_n`` and ``ring_rst_n`` are active low. Each passes a two-stage
+synchronizer in its own domain (``sf_reset_sync``) on assertion as well as on
+release. The synchronizer is two plain flops without an asynchronous clear, the
+first sampling the pin and the second sampling the first, so in functional mode
+the pin reaches nothing but the first stage's D input. Functional flops use
+synchronous resets, because the ASAP7 scan flops have no asynchronous reset. The
+resulting reset window at the ports, the shortest pulse and the effect of each
+reset alone are given in the Snoop-filter agent interface, section Resets.
 
 ``reqC_ready``, ``cplC_valid`` and ``snpP_valid`` are their registers ANDed with
-the synchronized core reset. The synchronizer asserts without a clock, so these
-outputs fall with the reset pin, and the credit and outstanding counts count only
-what the peer actually samples.
+the synchronized core reset, which is the output of the second stage. They fall
+with that output, so they are already low in the cycle before the edge at which
+the registers behind them are cleared.
+
+The synchronized reset is timed as an ordinary single-cycle path to every
+register of its domain, including the update logic of the credit and
+outstanding counters that a core reset leaves running, and the constraints make
+no exception for it. It changes only at a clock edge, so at every edge the
+output gates and the counters see the same reset value, and the counts follow
+exactly the snoops that the peers sample. In the first design the synchronizer
+cleared both stages asynchronously. The pin's fall then reached the output gates
+and the counters' update logic along untimed paths of different delay, and a fall
+just before an edge could suppress a snoop at the port while its credit was
+spent and its response expected, or the reverse (design review R16). The price
+is a net from one flop that must reach every register of the domain within one
+cycle, and the gated outputs within the port budgets.
+
+The test bypass selects the pin when ``test_mode`` is 1 and the second stage
+otherwise, and it must stay a plain multiplexer. A form that ORs the pin with the
+synchronized reset, such as an AND-OR gate with a redundant consensus term, keeps
+the pin on a live path to the logic with ``test_mode`` at 0. If synthesis builds
+such a form, the bypass is an explicit multiplexer cell of the kit inside the
+wrapper, with a model in ``rtl/models``.
 
 Power-on is detected in each domain. Each domain brings in the other domain's
-synchronized reset, which asserts without a clock, through an ``sf_sync``, and a
-domain is in power-on while its own reset and the other's are both asserted.
+synchronized reset through an ``sf_sync``, and a domain is in power-on while its
+own reset and the other's are both asserted. Each synchronized reset asserts two
+edges of its own clock after its pin falls and releases two edges after it rises,
+so the two overlap for about as long as the pins do.
 Power-on sets the credit counts to 4, clears the outstanding counts and clears
 both handshake toggles. The detection needs both resets to overlap for at least 3
 cycles of each clock with both clocks running, and the interface asks for 8 ring
@@ -942,20 +976,26 @@ The top's grid has M5 straps every 2.16 um, M6 straps every 5.4 um, M7 straps
 every 10.8 um down to the slices' M6 pins, and an M8 and M9 mesh at 10 um pitch.
 It is fed at modelled bump points on M9, every 40 um for each rail.
 
+Each payload register file has a grid of its own over its outline. M5 straps
+0.216 um wide, a pair every 0.72 um, cross its M4 supply stripes with a row of
+cuts on each side of the macro's middle, and two M7 pairs over the macro tie the
+cell grid's M6 straps to the M8 mesh. The IR analysis draws a macro's current at
+the middle of its M4 stripes, and with single cuts to thin M5 straps and M6
+runs of 5 um to the nearest M7 strap, most of the drop at the macro was local to
+it (r06, r08). The macro grid adds no M6 straps of its own, because those would
+replace the cell grid's M6 straps over the macro and end at its edges.
+
 
 Power
 =====
 
 The static IR drop is at most 3% per rail. The drops of the two levels add, so
 the budget is shared, with 1.0% inside each slice and 2.0% in the top from the
-bumps to the slice power pins. At the 0.63 V of the slow corner this is 6.3 mV
-and 12.6 mV. For the analysis each ``fakeram_256x64`` counts 2.2 mW and each
-``fakeregfile_32x46`` 0.9 mW, which is 17.6 mW per slice and 72.2 mW of macro
-power in the agent, before the cells' power from the workload.
-
-The estimate on the placed top gives 1.56% on VDD and 1.74% on VSS (r04). It
-assumes 40 mW per slice and default activity, so it is an estimate only. The
-slice's own analysis has not been run.
+bumps to the slice power pins. The sign-off analysis runs at the typical corner
+(0.7 V), where this is 7 mV and 14 mV. It adds 2.2 mW to each
+``fakeram_256x64`` and 0.9 mW to each ``fakeregfile_32x46`` on top of the
+macro's own power in the workload. A payload register file then draws about
+5.3 mW, so each is a local hot spot in the spine (r06).
 
 
 Budgets

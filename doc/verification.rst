@@ -14,7 +14,7 @@ The testbench runs in Verilator (``--binary --timing``) and in the project's
 simulator. It uses no DPI, writes no files, does not reach inside the design and
 does not override parameters. Each run ends with ``BENCH PASS`` or
 ``BENCH FAIL`` as its last line, and a watchdog fails a run that stops making
-progress. The twelve runs together take less than 40 seconds.
+progress. The runs together must take less than 40 seconds.
 
 
 Reference model
@@ -36,7 +36,14 @@ checks the invariants below, which hold for every legal order.
 The GPUs obey the requirements on the peers in the interface. Each holds a copy
 of every line it was granted, sends RDS or RDO only for lines it does not hold,
 evicts by EVICT, holds snoops by the hold rule, answers every snoop once and
-returns its credits.
+returns a snoop's credit when it takes the snoop, whether it holds it or not. On
+a FLUSH a GPU answers the snoops it holds, gives up its requests taken before
+the reset, drops every line it holds and then answers the FLUSH.
+
+After a core reset the model clears its filter and table, expects no completion
+for the requests taken before the reset, and expects one FLUSH on every peer
+port before any other snoop. Requests still waiting at a request port are kept,
+and the model applies them once ingress opens, on an empty filter.
 
 Checks in every run
 -------------------
@@ -48,8 +55,11 @@ Checks in every run
   another transaction.
 * No GPU holds a line exclusive while another holds it. A GPU that holds a line
   is a sharer in the model's filter.
-* No snoop is sent to a peer without a credit, and no more than 4 are
-  outstanding per peer.
+* No snoop is sent to a peer without a credit, so no peer has more than 4
+  snoops whose credits have not returned.
+* After power-on and after every core reset, every peer gets exactly one FLUSH
+  as its first snoop, and both ``reqC_ready`` stay low until every peer has
+  answered every snoop sent to it.
 * A completion that depends on snoops leaves only after all its responses.
 * Valid and ready rules hold on every channel, ``cplC_data`` is stable while
   held, and no control output is unknown after reset.
@@ -77,17 +87,28 @@ Runs
        for power.
    * - ``latency``
      - Lone requests in every slice on both channels, accepted on even and odd
-       edges: forwards, invalidations and back-invalidations.
+       edges: forwards, invalidations and back-invalidations. Then, after a core
+       reset, a stream of lookups for one slice, to different sets and without
+       snoops, the first two accepted three edges apart and the rest back to
+       back on both channels (design review, case 3).
      - Largest number of cycles from acceptance to the peer's sampling of
-       ``snpP_valid``, printed as ``FIGURE snoop_latency``, at most 11.
+       ``snpP_valid``, printed as ``FIGURE snoop_latency``, at most 11. The one
+       slice's lookup rate after the start of the stream is 0.5 per cycle within
+       1%, printed as ``FIGURE single_slice_rate``.
    * - ``same_line_sets``
      - Both channels in one cycle on one line, one set, one sector and one slice.
        Same line back to back on one channel. Same-set requests sent 2 to 6
        cycles apart, so that their reads fall 2, 4 and 6 edges apart. The case
        of design review R1. A victim whose sector has a forward in flight.
+       Then GPUs 1 and 2 share X, and each takes ownership the legal way, by
+       EVICT and then RDO, while the other's INVALIDATE is in flight. An EVICT of
+       X in flight when another GPU's RDO invalidates X. A back-invalidation of
+       X's sector while a GPU's RDS of another line of that sector waits (design
+       review, case 1).
      - Serial outcome in the stated order, both conflict priorities alternating,
        the bypass result, and no BACK_INVALIDATE before the forward's entry has
-       retired.
+       retired. In the second phase every request completes within a bound and
+       the scoreboard stays clean.
    * - ``backpressure``
      - ``cplC_ready`` low for 20 cycles and more with four results on one
        channel. A second request for a line whose completion is held (design
@@ -112,19 +133,38 @@ Runs
        way free for that lookup. ERROR_STATUS, ERROR_LOG, the clear rules and the
        error counters. No error from a bypassed word.
    * - ``core_reset``
-     - Core reset alone in mid-traffic, with peers slower than the reset and the
-       256-cycle sweep, and in the middle of a ring access. A request and a ring
-       access in the first cycle after the reset ends.
-     - Ready low during the reset, the sweep and until every peer is idle.
-       Credits kept, old responses dropped. The interrupted access ends with the
-       error bit and is not performed again. The first request and access after
-       the reset are handled normally.
+     - Four phases. First a core reset alone in mid-traffic, with peers slower
+       than the reset and the 256-cycle sweep, and in the middle of a ring
+       access, and a request and a ring access in the first cycle after the
+       reset ends. Then GPU 1 takes X exclusive with no snoop outstanding, a core
+       reset alone follows, and then GPU 2's RDO of X (design review, case 2).
+       Then GPU 1's RDS of X misses with ``cpl0_ready`` low, GPU 2's RDS of X
+       forwards to GPU 1, which holds the snoop, and a core reset alone follows
+       (case 4). Last, core reset pulses of 3 to 20 cycles whose fall lands at
+       many phases of ``core_clk``, 10 to 50 ps before an edge included, while
+       snoops go out to every peer (case 6).
+     - Ready low during the reset, the sweep and until every peer has answered
+       its FLUSH and every older snoop. Credits kept, old responses dropped. The
+       interrupted access ends with the error bit and is not performed again.
+       The first request and access after the reset are handled normally. GPU
+       2's RDO completes with no GPU but GPU 2 holding X. GPU 1 answers the held
+       FORWARD on its FLUSH, and ready rises within a bound. After each pulse of
+       the last phase the credit and outstanding counts, as seen at the ports
+       and in STATUS, agree with what each peer sampled, and the ports keep the
+       in-reset window of the interface.
    * - ``ring_reset``
-     - Ring reset alone in the middle of a register write, during core traffic.
-       A ring access in the first cycle after the reset ends.
+     - Ring reset alone in the middle of a register write, during core traffic,
+       and a ring access in the first cycle after the reset ends. Then twenty
+       writes cut by a ring reset of 4 or 10 ring cycles that falls between
+       15 ns before and 14 ns after the request (design review, case 5): ten to
+       CONTROL, and ten to INJECT, each arming a slice while reads allocate a new
+       set of that slice every 4 cycles, so that every extra performance of the
+       write corrupts one more set.
      - Core traffic goes on unchanged. The interrupted write is performed at most
        once, no access is performed that was not sent, and the first access after
-       the reset is performed.
+       the reset is performed. After the INJECT cuts, one eviction per set reads
+       every set, and COUNT_CORRECTED, ERROR_LOG, ERROR_STATUS and INJECT show one
+       performance or none, never a repeat or a write of cleared data.
    * - ``registers``
      - Every register read and written, unmapped addresses, read-only writes,
        two requests back to back, messages and responses for other nodes, CONTROL
@@ -144,18 +184,21 @@ Murphi models and the run that covers it.
 Figures
 =======
 
-.. table:: Figures printed by the testbench, all twelve runs passing on the RTL
+.. table:: Figures printed by the testbench
 
-   ==========================================  ===========  ================  ==========
-   Line                                        Run          Goal              Measured
-   ==========================================  ===========  ================  ==========
-   ``FIGURE requests_per_cycle``               workload     at least 1.99     1.995
-   ``FIGURE snoop_latency``                    latency      at most 11        10
-   ``FIGURE requests_per_cycle_slow_peers``    credits      none, reported    1.917
-   ==========================================  ===========  ================  ==========
+   ==========================================  ===========  ====================  ==============
+   Line                                        Run          Goal                  Frozen RTL
+   ==========================================  ===========  ====================  ==============
+   ``FIGURE requests_per_cycle``               workload     at least 1.99         1.995
+   ``FIGURE snoop_latency``                    latency      at most 11            10
+   ``FIGURE requests_per_cycle_slow_peers``    credits      none, reported        1.917
+   ``FIGURE single_slice_rate``                latency      0.5, within 1%
+   ==========================================  ===========  ====================  ==============
 
-In the workload run 50.5% of the requests snooped. The sign-off reads the first
-two figures as ``bench_requests_per_cycle`` and ``bench_max_snoop_latency``.
+The measured figures are from the twelve runs of the frozen RTL (r07), before
+the FLUSH and the synchronized reset assertion were added. In the workload run
+50.5% of the requests snooped. The sign-off reads the first two figures as
+``bench_requests_per_cycle`` and ``bench_max_snoop_latency``.
 
 
 Mutants and coverage
@@ -194,6 +237,23 @@ output is unknown afterwards: ``reqC_ready``, ``cplC_valid``, ``snpP_valid`` and
 ``ring_out_valid`` at the top, ``lk_ready`` and ``res_valid`` at the slice.
 
 
+Reset paths
+===========
+
+The different delays of design review R16 cannot show in a zero-delay
+simulation, so they are covered by a static timing check of the top's netlist in
+the ``func`` mode, with ``test_mode`` held at 0. It traces every path that starts
+at ``core_rst_n`` or ``ring_rst_n`` and fails if any of them ends anywhere but
+at the first stage of that pin's own synchronizer or at a gate input whose arcs
+the mode turns off (the test bypass). A bypass built as an AND-OR gate with a
+consensus term keeps the pin on a live path, so the check fails on it. It runs
+as ``make reset-paths`` on the synthesized top, in CI, and ``make
+test-reset-paths`` shows it failing on a small netlist in which the pin reaches
+a data register through a gate. On the synthesized top of the frozen RTL it
+failed with 1,837 endpoints (r08). The fourth phase of the ``core_reset`` run
+checks what the new reset timing does at the ports.
+
+
 Protocol models
 ===============
 
@@ -212,19 +272,26 @@ the pipeline model 7,351,042 states in 92 s, and the whole ``make model`` took
 
 The message model was cut to two requests outstanding, one per GPU, after the
 full configuration passed 60 million states in 35 minutes. Neither model covers
-snoop credits, resets, ECC errors, the reserved command or channel fairness, and
-the pipeline model leaves out ownership reads, the other slices and the ingress
-match. The testbench runs cover these.
+snoop credits, resets, the FLUSH, ECC errors, the reserved command or channel
+fairness, and the pipeline model leaves out ownership reads, the other slices and
+the ingress match. The testbench runs cover these. In particular the reset cases
+of design review R7, R8 and R14 to R16 rest on the testbench runs alone.
 
 
 Status
 ======
 
-All twelve runs pass on the RTL, with the figures above. The sign-off command's
-mutation draws pass at both levels: the top's draw catches 27 of 30 and 20 of 20
-in control logic, the slice's 28 of 30 and 18 of 20. Coverage reaches 100% of
-the lines and 99% of the branches at the top (two branches in the reset
-synchronizer and a snoop port left), and 100% of both in the slice.
+On the frozen RTL (r07) the twelve runs of that time pass with the figures
+above, and the sign-off command's mutation draws pass at both levels. The top's
+draw catches 27 of 30 and 20 of 20 in control logic, the slice's 28 of 30 and
+18 of 20. Coverage reaches 100% of the lines and 99% of the branches at the top
+(two branches in the reset synchronizer and a snoop port left), and 100% of both
+in the slice.
+
+The RTL then changed for design review R14 to R16. The six runs added for the
+cases of the design review, the earlier runs on the changed RTL, its mutation
+draws and coverage, and the static reset-path check have no results recorded
+here yet.
 
 The scan-shift simulation passes on the stitched netlists of both levels: the
 four slice chains of 515 and 516 flops, and all 24 chains of the top with the
