@@ -140,7 +140,10 @@ set route_layer_adjustment 0.25
 set route_bottom_layer M2
 set route_top_layer M7
 set route_setup_margin 10
-set route_hold_margin 8
+# Flat timing moves the mean clock arrival that the port budgets count from, since the slices'
+# registers join it. A scan input's hold in functional mode then read 10 ps worse than at the top
+# alone (r08), so the routed top keeps 15 ps.
+set route_hold_margin 15
 set antenna_ratio_margin 10
 
 # Filler cells
