@@ -26,3 +26,20 @@ functional bench holds at 0, and one arm of a snoop port's queue-room update. Th
 mutants of the top's draw are a macro address bit inverted at read and write alike, which only
 permutes the sets and changes no output, a clock-gate clock inverted on one pending-table entry,
 and a synchronizer stage of the core reset as the ring domain sees it.
+
+
+Changes after the freeze
+========================
+
+.. table::
+
+   ========  =========================================================  ==========================
+   Commit    Change                                                     Reason
+   ========  =========================================================  ==========================
+   4150de9   FLUSH to every peer after a core reset; reset assertion    design review R14 to R16,
+             through the synchronizers, with the test bypass as an      cases 2, 4 and 6 of the
+             explicit AO22 cell                                         review against the
+                                                                        requirements (r08)
+   ========  =========================================================  ==========================
+
+The slice's RTL did not change. The results on the changed RTL are in r08.
