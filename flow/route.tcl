@@ -22,6 +22,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
+
+# Scan enable tree
+# Both modes hold scan_en constant, so the timer gives its tree no slew and repair passes it by, while
+# sign-off judges the slew of every net. One more repair runs with scan_en free.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
