@@ -1006,11 +1006,11 @@ Budgets
    ===================  ======================================  =========================================
    Item                 Slice                                   Top
    ===================  ======================================  =========================================
-   cells                about 8,300 (8,255 synthesized,         about 25,000 (24,794 synthesized,
-                        r02), 44,000 at most                    29,310 placed, r04), 34,000 at most
+   cells                about 8,300 (8,250 synthesized,         about 25,000 (24,533 synthesized,
+                        r08), 44,000 at most                    r08), 34,000 at most
    macros               8 ``fakeram_256x64``                    2 ``fakeregfile_32x46``
    routing              M1 to M6                                M1 to M7, power on M8 and M9
-   static IR drop       1.0%, not yet analysed                  2.0%, 1.74% estimated (r04)
+   static IR drop       1.0%, 0.44% at sign-off (r08)           2.0%, 1.57% at sign-off (r08)
    SLVT                 at most 32% of cells                    at most 32% of cells
    placed setup slack   +119 ps (r02)                           +53 ps (r04)
    latency                                                      at most 11 cycles, 10 measured
