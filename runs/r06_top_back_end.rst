@@ -73,8 +73,8 @@ The FF hold of +4.9 ps is on response inputs. Flat timing was seen to fail on a 
 (setup -216.2 ps at SS) with ``make test-flat-timing``.
 
 The congestion map of the first global route of this run (``make doc-pictures`` draws it from the
-global router's report) shows the only crowding at the south-east corner of the keep-out, where
-the east-west nets of the spine squeeze past it:
+global router's report, and the picture below is now the one redrawn in r08) shows the only crowding
+at the south-east corner of the keep-out, where the east-west nets of the spine squeeze past it:
 
 .. image:: ../doc/images/sf_agent_congestion.png
    :width: 600

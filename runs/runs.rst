@@ -23,4 +23,19 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
    r06a   f3d98b2   sf_agent, routed           +40.1       0          +10.4       see r06     0 router  83,813       r06
    r06b   1c5bf49   flat, both levels          +33.8 SS    0          +4.9 FF                                        r06
    r05b   1c5bf49   sf_slice, SIGNOFF PASS     +112.3      0          +11.1 FF    0           0         13,638       r05
+   r08a   9aefa71   sf_agent, routed           +44.1       0          +7.7        0           0 router  83,813       r08
+                    (payload macros on a
+                    gated clock)
+   r08b   f8f5d4d   sf_agent, routed, and      +55.7       0          +9.2,       0           0 router  83,813       r08
+                    flat                                              -1.1 FF
+   r08c   b8304a1   sf_agent, routed, and      +50.2       0          +10.0,      0           0 router  83,813       r08
+                    flat                                              +1.1 FF
+   r08d   4d3e915   sf_slice, SIGNOFF PASS     +155.3      0          +8.6 FF     0           0         13,638       r08
+   r08e   4d3e915   sf_agent, sign-off on      +50.2       0          +10.0       0           0 router  83,813       r08
+                    r08c (stopped: slew,
+                    pending IR row)
+   r08f   (trial)   sf_agent, routed with      +14.8       0          +15.1,      0           0 router  83,813       r08
+                    25 ps hold margin                                 -7.4 FF
+   r08g   51d67e3   sf_agent, routed, and      +51.9       0          +10.9,      0           0 router  83,813       r08
+                    flat                                              -0.7 FF
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
