@@ -178,7 +178,8 @@ sf_agent-signoff``. After 53 minutes 23 checks had passed and none had failed
 LVS, DRC on the windows drawn, IR (1.57% on VDD at ``u_slice2``, 1.50% on VSS at the payload macro),
 coverage (100% of lines and branches) and mutants (28 of 30, 20 of 20). The timing audits behind
 clocks, sdc, constrained and exceptions were still running, as in every earlier top run: the audit
-of the last top layout had reached only the second half of its port census after three hours. The
+of the r06 layout, run with the timing checks alone at the start of this work, had reached only
+the second half of its port census after 2 h 40 min, when it was stopped. The
 checks levels, goals, faults and record come after them, and this run was not carried to its end.
 The top's figures are not yet in runs/signoff.csv, so its next whole run must use ``--record``.
 

@@ -54,7 +54,8 @@ commit, and `runs/` holds a record of each.
   counts the slices' registers into the mean arrival that the port budgets start from); an ECO hold
   buffer on the routed top is the planned fix;
 * the top's whole sign-off on its final layout has not run to the end: the timing audits behind
-  `clocks`, `sdc`, `constrained` and `exceptions` take about three and a half hours at the top, and
+  `clocks`, `sdc`, `constrained` and `exceptions` had not finished after 2 h 40 min on the r06
+  layout, and
   `levels` and `record` come after them (the top's figures are not yet in `runs/signoff.csv`, so
   the next whole run must use `--record`). Every other check of that run passed
   (`runs/excerpts/sf_agent_signoff.txt`), IR at 1.57% on VDD and 1.50% on VSS;
