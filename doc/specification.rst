@@ -774,6 +774,14 @@ Hold uses 8 ps of uncertainty and must be met at SS and FF. The way macros need
 50 ps of hold at their inputs at every corner, so the paths from the pin
 registers to the macro pins get delay cells there.
 
+Flat timing of the top with its four slices counts the slices' registers into
+the mean arrival, which moves the reference of the port budgets 8.7 ps earlier
+at FF than at the top alone (204.7 against 213.4 ps, r09). A hold ECO on the
+routed top therefore repairs the core inputs' hold against an outside 15 ps
+earlier than the budget, which covers that shift and the few picoseconds by
+which flat timing reads hold worse than the top's own extracted timing. In r09
+it added 119 buffers and left flat hold at +10.7 ps in both modes.
+
 
 Voltage thresholds
 ==================

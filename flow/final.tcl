@@ -5,7 +5,8 @@ source flow/checks.tcl
 set level $::env(LEVEL)
 source flow/$level/settings.tcl
 set ::clock_tree_built 1
-load_stage [file join $build_dir 7_2_route.odb] $sdc_file
+# The routed database, or the top's after its hold ECO
+load_stage [file join $build_dir [setting_from_env ROUTED_DB 7_2_route.odb]] $sdc_file
 set_propagated_clock [all_clocks]
 set report_dir [file join $build_dir reports]
 file mkdir $report_dir

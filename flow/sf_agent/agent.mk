@@ -14,7 +14,7 @@ TOP_STAGE = $(TOP_ENV) $(PNR) -exit -threads $(THREADS)
 TOP_COMMON = flow/common.tcl flow/sf_agent/settings.tcl flow/sf_agent/slice_views.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)
 TOP_LEF_OPTIONS = $(SLICE_LEF_OPTIONS) --lef $(PLATFORM_LEF)/fakeregfile_32x46.lef --lef $(TOP_SLICE_LEF)
 
-.PHONY: sf_agent-floorplan sf_agent-pdn sf_agent-scan sf_agent-place sf_agent-cts sf_agent-route sf_agent-final \
+.PHONY: sf_agent-floorplan sf_agent-pdn sf_agent-scan sf_agent-place sf_agent-cts sf_agent-route sf_agent-eco sf_agent-final \
 	sf_agent-views sf_agent-signoff flat-timing sf_agent-ir sf_agent-picture sf_agent-check-floorplan sf_agent-early
 
 # Routed top, which sign-off reads and the views are written from
@@ -35,6 +35,7 @@ sf_agent-scan: $(TOP_BUILD)/4_scan.odb
 sf_agent-place: $(TOP_BUILD)/5_3_place.def
 sf_agent-cts: $(TOP_BUILD)/6_cts.odb
 sf_agent-route: $(TOP_BUILD)/7_2_route.odb
+sf_agent-eco: $(TOP_BUILD)/7_3_eco.odb
 sf_agent-final: $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_GDS)
 sf_agent-views: $(TOP_VIEW_DIR)/sf_agent.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/sf_agent_$(corner).lib)
 sf_agent-picture: $(TOP_BUILD)/sf_agent_placed.png
@@ -88,12 +89,22 @@ $(TOP_BUILD)/7_1_grt.odb $(TOP_BUILD)/7_2_route.odb &: $(TOP_BUILD)/7_route.stam
 	PHYSICAL_DB=$(TOP_BUILD)/7_2_route.odb $(TOP_STAGE) -log $(TOP_BUILD)/logs/7_keepout.log \
 		flow/sf_agent/keepout_check.tcl
 
+# Hold ECO on the routed top: the input ports' paths that flat timing finds short
+$(TOP_BUILD)/7_3_eco.stamp: $(TOP_BUILD)/7_2_route.odb FORCE
+	$(call content_stamp,$< $(TOP_COMMON) flow/checks.tcl flow/eco.tcl flow/sf_agent/keepout_check.tcl,$(PNR_VERSION))
+
+$(TOP_BUILD)/7_3_eco.odb: $(TOP_BUILD)/7_3_eco.stamp
+	$(TOP_STAGE) -log $(TOP_BUILD)/logs/7_3_eco.log flow/eco.tcl
+	$(STAGE_LOG_CHECK) $(TOP_BUILD)/logs/7_3_eco.log
+	PHYSICAL_DB=$(TOP_BUILD)/7_3_eco.odb $(TOP_STAGE) -log $(TOP_BUILD)/logs/7_3_keepout.log \
+		flow/sf_agent/keepout_check.tcl
+
 # Filler cells, the final DEF and the routed netlist
-$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_2_route.odb FORCE
+$(TOP_BUILD)/8_final.stamp: $(TOP_BUILD)/7_3_eco.odb FORCE
 	$(call content_stamp,$< $(TOP_COMMON) flow/checks.tcl flow/final.tcl,$(PNR_VERSION))
 
 $(TOP_FINAL_ODB) $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) &: $(TOP_BUILD)/8_final.stamp
-	$(TOP_STAGE) -log $(TOP_BUILD)/logs/8_final.log flow/final.tcl
+	ROUTED_DB=7_3_eco.odb $(TOP_STAGE) -log $(TOP_BUILD)/logs/8_final.log flow/final.tcl
 
 # GDS: the platform's cell layouts and the slice's own GDS merged with the routed DEF
 # The slices stay instances of the slice's GDS cell; the memories inside it and the payload macros

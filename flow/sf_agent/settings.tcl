@@ -151,3 +151,15 @@ set filler_masters {}
 foreach vt {R L SL} {
   lappend filler_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
 }
+
+# Hold ECO on the routed top
+# Core inputs whose hold is repaired against an outside 15 ps earlier: the 9 ps by which flat timing
+# moves the mean clock arrival (r08), and the 5 ps by which flat timing read hold worse than the
+# top's own extracted timing.
+# Scan input 23 shifts on ring_clk and stays out.
+set eco_core_inputs {req*_valid req*_data* cpl*_ready snp*_credit rsp*_valid rsp*_data*}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend eco_core_inputs "scan_in\[$chain\]"
+}
+set eco_port_hold_margin 15
+set eco_setup_margin 10
