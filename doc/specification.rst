@@ -778,9 +778,8 @@ Flat timing of the top with its four slices counts the slices' registers into
 the mean arrival, which moves the reference of the port budgets 8.7 ps earlier
 at FF than at the top alone (204.7 against 213.4 ps, r09). A hold ECO on the
 routed top therefore repairs the core inputs' hold against an outside 15 ps
-earlier than the budget, which covers that shift and the few picoseconds by
-which flat timing reads hold worse than the top's own extracted timing. In r09
-it added 119 buffers and left flat hold at +10.7 ps in both modes.
+earlier than the budget, which covers that shift with about 6 ps to spare. In
+r09 it added 119 buffers and left flat hold at +10.7 ps in both modes.
 
 
 Voltage thresholds

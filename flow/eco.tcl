@@ -21,7 +21,7 @@ report_worst_slack -min -digits 1
 # The port budgets count from the mean clock arrival at the registers. Flat timing counts the
 # slices' registers into that mean, which moves it about 9 ps earlier at the fast corner than at
 # the top alone, so the core inputs' hold is repaired here against an outside that changes
-# eco_port_hold_margin earlier.
+# eco_port_hold_margin earlier. The top's own constraints are not changed.
 set reference [at_mean_arrival core_clk]
 set reference_pin [lindex $reference end]
 puts [format "ECO: core_clk budgets count from %s" [get_full_name $reference_pin]]

@@ -153,9 +153,8 @@ foreach vt {R L SL} {
 }
 
 # Hold ECO on the routed top
-# Core inputs whose hold is repaired against an outside 15 ps earlier: the 9 ps by which flat timing
-# moves the mean clock arrival (r08), and the 5 ps by which flat timing read hold worse than the
-# top's own extracted timing.
+# Core inputs whose hold is repaired against an outside 15 ps earlier: the 8.7 ps by which flat
+# timing moves the mean clock arrival at FF (r09), and about 6 ps for the next layout.
 # Scan input 23 shifts on ring_clk and stays out.
 set eco_core_inputs {req*_valid req*_data* cpl*_ready snp*_credit rsp*_valid rsp*_data*}
 for {set chain 0} {$chain < 23} {incr chain} {
