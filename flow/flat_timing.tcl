@@ -89,6 +89,39 @@ if {[llength $missing] > 0} {
   error "flat timing: [llength $missing] loaded nets without parasitics, first [lrange $missing 0 4]"
 }
 
+# Clock insertion delay of core_clk at both levels
+# The port budgets of both levels count from their own mean arrival, so the slices' registers and
+# the top's must be clocked within 5% of the period of each other on average. With both corners
+# loaded, a pin's latest arrival is the slow corner's and its earliest the fast corner's.
+set clock_period [get_property [get_clocks core_clk] period]
+set insertion_window [expr {0.05 * $clock_period}]
+set arrivals [dict create top {} slice {}]
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set level [expr {[string match {u_slice[0-3]/*} [get_full_name $pin]] ? "slice" : "top"}]
+  dict lappend arrivals $level [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+}
+set insertion_lines {}
+set insertion_misses {}
+foreach {corner index} {slow 0 fast 1} {
+  set means {}
+  foreach level {top slice} {
+    set times [lmap row [dict get $arrivals $level] {lindex $row $index}]
+    if {[llength $times] == 0} {
+      error "flat timing: no core_clk register at the $level level"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    lappend means $mean
+    lappend insertion_lines [format "  core_clk insertion at %s %s registers (%d): min %.1f ps, mean %.1f ps, max %.1f ps" \
+      $corner $level [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+  }
+  set offset [expr {[lindex $means 1] - [lindex $means 0]}]
+  lappend insertion_lines [format "  core_clk slices against top at %s: mean %+.1f ps (window %.1f ps)" \
+    $corner $offset $insertion_window]
+  if {abs($offset) > $insertion_window} {
+    lappend insertion_misses [format "%s insertion of the slices %+.1f ps from the top's" $corner $offset]
+  }
+}
+
 # Least slack of a list of path ends
 proc worst_of {path_ends} {
   tcl::mathfunc::min {*}[lmap path_end $path_ends {get_property $path_end slack}]
@@ -101,7 +134,7 @@ foreach corner {slow fast} {
   set setup [worst_slack -max -corner $corner]
   set hold [worst_slack -min -corner $corner]
   if {$setup < 0 || $hold < 0} {
-    lappend misses [format "%s setup %.1f ps, hold %.1f ps" $corner $setup $hold]
+    lappend misses [format "negative slack at %s, setup %.1f ps, hold %.1f ps" $corner $setup $hold]
   }
   puts $summary [format "flat %s %s: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $setup $hold]
   foreach side {input output} {
@@ -119,8 +152,12 @@ foreach corner {slow fast} {
   report_checks -path_delay min -corner $corner -group_path_count 5 -endpoint_path_count 1 -digits 1 \
     > [file join $report_dir hold_${mode}_$corner.txt]
 }
+puts $summary [join $insertion_lines "\n"]
 close $summary
 puts [read [open [file join $report_dir summary_$mode.txt]]]
+if {[llength $insertion_misses] > 0} {
+  lappend misses {*}$insertion_misses
+}
 if {[llength $misses] > 0} {
-  error "flat timing: negative slack in $mode at [join $misses {; }]"
+  error "flat timing: in $mode, [join $misses {; }]"
 }

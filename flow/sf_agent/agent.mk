@@ -217,3 +217,12 @@ test-flat-timing: $(TOP_FINAL_NETLIST) $(TOP_FINAL_SPEF) $(SLICE_FINAL_NETLIST) 
 		grep -h "negative slack" $(TOP_BUILD)/flat_bad/func.log; \
 		echo "PASS: flat timing rejects a 1.0 ns core_clk"; \
 	fi
+	if FLAT_MODE=func FLAT_SDC=tests/cases/flat_timing/func_slice_tree_slow.sdc TOP_NETLIST=$(TOP_FINAL_NETLIST) \
+		TOP_SPEF=$(TOP_FINAL_SPEF) SLICE_NETLIST=$(SLICE_FINAL_NETLIST) SLICE_SPEF=$(SLICE_FINAL_SPEF) \
+		REPORT_DIR=$(TOP_BUILD)/flat_bad $(PNR) -exit -threads $(THREADS) -log $(TOP_BUILD)/flat_bad/func_tree.log \
+		flow/flat_timing.tcl > /dev/null 2>&1 || ! grep -q "insertion of the slices" $(TOP_BUILD)/flat_bad/func_tree.log; then \
+		echo "FAIL: flat timing passed slices clocked far after the top"; exit 1; \
+	else \
+		grep -h "insertion of the slices" $(TOP_BUILD)/flat_bad/func_tree.log; \
+		echo "PASS: flat timing rejects slices clocked far after the top"; \
+	fi
