@@ -128,10 +128,17 @@ Runs
        ``FIGURE requests_per_cycle_slow_peers``, without a bound.
    * - ``ecc``
      - Single and double errors armed through INJECT in every slice, followed by
-       lookups of the written set, also through the bypass.
+       lookups of the written set, also through the bypass. Then a double error
+       of every data bit with every check bit in every way, the slices taking
+       the pairs in turn. Last, in every slice, a double error armed while a
+       stream of allocations keeps the slice writing every second cycle, once on
+       each parity of the stream, after INJECT settings whose bit a is the new
+       bit b.
      - Corrected lookups behave as without the error. A double error makes the
-       way free for that lookup. ERROR_STATUS, ERROR_LOG, the clear rules and the
-       error counters. No error from a bypassed word.
+       way free for that lookup, whichever pair of bits it inverts. ERROR_STATUS,
+       ERROR_LOG, the clear rules and the error counters. No error from a
+       bypassed word. Under the stream exactly one set holds an uncorrectable
+       word, so a write in the first cycle after the arm takes both new bits.
    * - ``core_reset``
      - Four phases. First a core reset alone in mid-traffic, with peers slower
        than the reset and the 256-cycle sweep, and in the middle of a ring
@@ -212,6 +219,31 @@ landing whose testbench passes. Because the checks compare every output that
 matters in every cycle in which it is valid, a mutant in a queue, a counter or a
 priority bit shows as a wrong or missing completion, snoop or response. A
 survivor is answered with a better test, not with an exclusion.
+
+Some survivors change nothing that the ports can show, so no test can catch
+them. The ones found so far are listed here with the reason.
+
+.. table:: Survivors that the ports cannot show
+
+   ==============================================  ===============================================================
+   Mutant                                          Why no port shows it
+   ==============================================  ===============================================================
+   ``sf_entry_update``: bit 2 of the lowest        It changes ``res_err_way`` from 0 to 4 only in results without
+   error way stuck at 1 after the way 5 step       any error, and the top reads the way field only into ERROR_LOG,
+                                                   for a result with an error flag.
+   ``sf_slice_control``: ``inject_double``         The top's INJECT fields change only by a write while arm reads
+   loaded in every cycle                           0, and arm reads 1 from the pulse until after the slice's
+                                                   armed write, so the register holds the same value whenever
+                                                   the slice is armed.
+   ``sf_slice_control``: one bit of                Every macro access and the sweep counter see the same inverted
+   ``way_address`` inverted at the register        bit. The sweep still writes all 256 sets and ends at the same
+                                                   edge, and afterwards each set lives in another word of every
+                                                   macro, which no lookup can tell.
+   ``sf_pending_table``: clock of one entry's      The entry's fields load at the falling edge of their allocation
+   clock gate inverted                             cycle with the values that the rising edge would take. Until
+                                                   then the entry is not valid and has no queued snoop, so nothing
+                                                   reads them.
+   ==============================================  ===============================================================
 
 From RTL freeze on, all runs together must reach 90% of the RTL's lines and
 branches, as measured by the same command. Each exclusion names the module and line and gives its reason.

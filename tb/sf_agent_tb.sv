@@ -17,7 +17,7 @@ module sf_agent_tb;
 
   localparam int RING_NODE = 5;
   localparam longint RUN_LIMIT_CYCLES = 40000;
-  localparam longint ECC_RUN_LIMIT_CYCLES = 400000;
+  localparam longint ECC_RUN_LIMIT_CYCLES = 600000;
 
   // Ready after a reset with every peer idle: the reset ends at the third edge after
   // the pin rises (E0), lk_ready rises after E0+255, the ingress-open flag is
@@ -1418,6 +1418,127 @@ module sf_agent_tb;
     settle_and_audit("injection settings", 1);
   endtask
 
+  // Double errors of one data bit and one check bit, every pair in every way. The set
+  // of way w holds live entries in ways 0 to w-1 and the sector under test in way w.
+  // The slices take the pairs in turn. Each ownership read of the sector finds the
+  // previous pair's word uncorrectable, misses, allocates way w again and takes the
+  // next pair, so the GPU that held the line loses it.
+  task automatic test_double_errors();
+    int set_index;
+    int slice;
+    int data_bit;
+    int check_bit;
+    bit lost [SLICES];
+    sf_transaction last [SLICES];
+    peers.set_all_delays(2, 4, 1);
+    for (int w = 0; w < WAYS; w++) begin
+      set_index = 72 + w;
+
+      // lower ways live, then the sector under test in way w
+      for (int s = 0; s < SLICES; s++) begin
+        for (int v = 0; v < w; v++) begin
+          void'(request(0, 2, CMD_RDS, address_at(s, set_index, 500 + v, 1)));
+        end
+        last[s] = request(0, 0, CMD_RDS, address_at(s, set_index, 600, 0));
+        lost[s] = 0;
+      end
+      wait_settled(400, "double error set-up");
+
+      // data bits 0 to 55 against check bits 56 to 63
+      for (int pair = 0; pair < 56 * 8; pair++) begin
+        data_bit = pair / 8;
+        check_bit = (pair + data_bit + w) % 8;
+        slice = pair % SLICES;
+        wait_request(last[slice], -1, 200, "double error write");
+        if (lost[slice]) begin
+          lose_entry(slice, set_index, 600);
+        end
+        arm_injection(slice, 1, data_bit, 56 + check_bit);
+        last[slice] = request(0, 1 - last[slice].requester, CMD_RDO, address_at(slice, set_index, 600, 0));
+        lost[slice] = 1;
+      end
+
+      // last pair of each slice read
+      for (int s = 0; s < SLICES; s++) begin
+        wait_request(last[s], -1, 200, "last double error write");
+        lose_entry(s, set_index, 600);
+        void'(request(0, 1 - last[s].requester, CMD_RDO, address_at(s, set_index, 600, 0)));
+      end
+      wait_settled(400, "last double error read");
+      settle_and_audit("double errors in every way", 0);
+      ring_write(REG_ERROR_STATUS, 32'h3, 0);
+    end
+    check_registers("double errors in every way");
+  endtask
+
+  // A double error armed while a stream of allocations keeps one slice writing every
+  // second cycle, once on each parity of the stream, so that in one of the two the
+  // slice writes in the first cycle that the arm applies to. The settings before the
+  // arm had bit a at the new bit b, and that write must still get both bits.
+  // Which write takes the error depends on when the ring write is performed, so the
+  // model learns it from the registers after a sweep of the stream's sets.
+  task automatic test_arm_under_stream();
+    int stream = 48;
+    int first_set;
+    int found_set;
+    logic [42:0] lines [$];
+    logic [31:0] value;
+    logic [31:0] data;
+    longint start;
+    string where;
+    peers.set_all_delays(2, 4, 1);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int parity = 0; parity < 2; parity++) begin
+        where = $sformatf("double error armed under a stream in slice %0d, parity %0d", s, parity);
+        first_set = 100 + 50 * parity;
+        ring_write(REG_ERROR_STATUS, 32'h3, 0);
+        ring_write(REG_INJECT, {16'd0, 2'(s), 6'd0, 6'd12, 1'b0, 1'b0}, 0);
+        value = {16'd0, 2'(s), 6'd12, 6'd45, 1'b1, 1'b1};
+
+        // stream of misses to fresh sets, on both channels
+        lines.delete();
+        @(negedge ring_clk);
+        start = core_cycle + 2 + longint'(parity);
+        for (int i = 0; i < stream; i++) begin
+          lines.push_back(address_at(s, first_set + i, 820, i % 4));
+          void'(request(i % 2, i % 8, CMD_RDS, lines[i], start));
+        end
+        ring_write(REG_INJECT, value, 0);
+        wait_settled(400, {where, ": stream"});
+        model.write_register(REG_INJECT, value & ~32'd1);
+        expect_model_register(REG_INJECT, {where, ": INJECT once written"});
+
+        // sweep of the stream's sets
+        foreach (lines[i]) begin
+          void'(request(i % 2, i % 8, CMD_EVICT, lines[i]));
+        end
+        wait_settled(400, {where, ": sweep"});
+
+        // exactly one uncorrectable word, in way 0 of a set of the stream
+        ring_read(REG_COUNT_CORRECTED, data);
+        if (data != model.count_corrected) begin
+          bench_error($sformatf("%s: COUNT_CORRECTED reads %0d, expected %0d", where, data, model.count_corrected));
+        end
+        ring_read(REG_COUNT_UNCORRECTABLE, data);
+        if (data != model.count_uncorrectable + 1) begin
+          bench_error($sformatf("%s: COUNT_UNCORRECTABLE reads %0d, expected %0d", where, data,
+                                model.count_uncorrectable + 1));
+        end
+        ring_read(REG_ERROR_LOG, data);
+        found_set = int'(data[7:0]);
+        if (data[31:8] != {16'd0, 1'b1, 1'b1, 2'(s), 4'd0} || found_set < first_set || found_set >= first_set + stream) begin
+          bench_error($sformatf("%s: ERROR_LOG reads 0x%08h, expected an uncorrectable word in way 0 of sets %0d to %0d",
+                                where, data, first_set, first_set + stream - 1));
+        end else begin
+          scoreboard.uncorrectable_found(s, found_set, 0);
+        end
+        check_registers(where);
+      end
+    end
+    ring_write(REG_ERROR_STATUS, 32'h3, 0);
+    settle_and_audit("double error armed under a stream", 1);
+  endtask
+
   task automatic arm_injection(int slice, bit double_bit, int bit_a, int bit_b);
     logic [31:0] value = {16'd0, 2'(slice), 6'(bit_b), 6'(bit_a), double_bit, 1'b1};
     ring_write(REG_INJECT, value, 0);
@@ -2402,7 +2523,7 @@ module sf_agent_tb;
     fabric = new(random, scoreboard, peers);
     ring = new(RING_NODE);
     ring.trace = $test$plusargs("ring_trace");
-    if (test_name == "ecc") begin
+    if (test_name == "ecc" || test_name == "double_errors") begin
       run_limit_cycles = ECC_RUN_LIMIT_CYCLES;
     end
     objects_ready = 1;
@@ -2450,7 +2571,13 @@ module sf_agent_tb;
       "backpressure": test_backpressure();
       "hot_line": test_hot_line();
       "credits": test_credits();
-      "ecc": test_ecc();
+      "ecc": begin
+        test_ecc();
+        phase("double_errors");
+        test_double_errors();
+        phase("arm_under_stream");
+        test_arm_under_stream();
+      end
       "core_reset": begin
         test_core_reset();
         phase("core_reset_coherence");
@@ -2473,6 +2600,8 @@ module sf_agent_tb;
       "core_reset_coherence": test_core_reset_coherence();
       "core_reset_held": test_core_reset_held();
       "reset_phase": test_reset_phase();
+      "double_errors": test_double_errors();
+      "arm_under_stream": test_arm_under_stream();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase
     scoreboard.report_unsettled(core_cycle);

@@ -236,6 +236,17 @@ package sf_reference_model_pkg;
       end
     endfunction
 
+    // uncorrectable error from the registers, found by a lookup that the model had as a hit
+    function void uncorrectable_found(int slice, int set_index, int way);
+      count_uncorrectable++;
+      count_hits--;
+      count_misses++;
+      error_status[1] = 1'b1;
+      if (!error_log[15]) begin
+        error_log = {1'b1, 1'b1, 2'(slice), 4'(way), 8'(set_index)};
+      end
+    endfunction
+
     // a FLUSH counts in COUNT_SNOOPS like any other snoop
     function void flush_sampled();
       count_snoops++;

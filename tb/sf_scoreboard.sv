@@ -880,6 +880,15 @@ package sf_scoreboard_pkg;
       model.core_reset();
     endfunction
 
+    // An uncorrectable word that the registers showed after its set settled. The lookup
+    // that found it missed, and the word stays in its way until the way is written again.
+    function void uncorrectable_found(int slice, int set_index, int way);
+      int key = slice * SETS + set_index;
+      model.uncorrectable_found(slice, set_index, way);
+      model.sets[key][way].corrupt = 2'd2;
+      windows[key] = null;
+    endfunction
+
     function bit flushes_sent();
       for (int p = 0; p < PEERS; p++) begin
         if (flush_due[p]) begin
