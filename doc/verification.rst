@@ -313,17 +313,14 @@ of design review R7, R8 and R14 to R16 rest on the testbench runs alone.
 Status
 ======
 
-On the frozen RTL (r07) the twelve runs of that time pass with the figures
-above, and the sign-off command's mutation draws pass at both levels. The top's
-draw catches 27 of 30 and 20 of 20 in control logic, the slice's 28 of 30 and
-18 of 20. Coverage reaches 100% of the lines and 99% of the branches at the top
-(two branches in the reset synchronizer and a snoop port left), and 100% of both
-in the slice.
-
-The RTL then changed for design review R14 to R16. The six runs added for the
-cases of the design review, the earlier runs on the changed RTL, its mutation
-draws and coverage, and the static reset-path check have no results recorded
-here yet.
+On the RTL of commit 4150de9, with the bench of commit 8b4e669, all twelve runs
+pass at both levels, on the RTL and on the synthesized and final netlists from
+three random starts and from all ones (r09). The sign-off command timed them at
+11.5 s together at the slice and 12.6 s at the top, most of it in the ``ecc``
+run. The slice's mutation draw catches 29 of 30 and 19 of 20 in control logic,
+and the top's 28 of 30 and 20 of 20. The four survivors are the four listed
+above as invisible at the ports. Coverage reaches 100% of the lines and branches
+at both levels.
 
 The scan-shift simulation passes on the stitched netlists of both levels: the
 four slice chains of 515 and 516 flops, and all 24 chains of the top with the
@@ -331,7 +328,7 @@ slices' own netlists in place. The four-state reset simulation passes on the RTL
 and on the synthesized top with the slice RTL. Both run in CI (``make
 own-checks``).
 
-The slice has been routed to GDS and its whole sign-off run gave SIGNOFF OPEN
-with only the mutation draw open, which now passes (run r05 in ``runs/``). The
-testbench then ran on the slice's synthesized and final netlists from random and
-all-ones starts, and passed.
+Both levels are routed to GDS. The slice's whole sign-off run, rebuilt from the
+committed files, gave SIGNOFF PASS (r09), with the bench of that time. The
+runs of the bench, coverage, mutants and gate-level simulation were repeated at
+both levels with the bench of commit 8b4e669, and passed.

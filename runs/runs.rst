@@ -38,4 +38,8 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
                     25 ps hold margin                                 -7.4 FF
    r08g   51d67e3   sf_agent, routed, and      +51.9       0          +10.9,      0           0 router  83,813       r08
                     flat                                              -0.7 FF
+   r09a   f2ca2ca   sf_slice, rebuilt on a     +155.3      0          +8.6 FF     0           0         13,638       r09
+                    new machine, SIGNOFF PASS
+   r09b   377d253   sf_agent, routed, hold     +51.9       0          +10.9,      0           0 router  83,813       r09
+                    ECO, and flat                                     +10.7 FF
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
