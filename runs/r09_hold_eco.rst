@@ -85,3 +85,32 @@ every second cycle. Each was seen to fail on the mutant that it was written for 
 RTL, and the slice's mutation draw now catches 29 of 30 (was 28) and 19 of 20 (was 18). The
 bench, coverage, mutants and gate-level simulation passed at both levels with the new bench, and
 CI passed on a clean clone of 8b4e669 in 20 min 52 s.
+
+Sign-off of the top
+===================
+
+The whole sign-off of the top (``signoff run signoff/sf_agent.toml -j 10 --record``) on the layout
+of r09b, at commit bc995d5, gave SIGNOFF PASS with 29 checks passed and wrote the top's figures to
+``runs/signoff.csv`` (``runs/excerpts/sf_agent_signoff.txt``). It took 2 h 52 min. All checks but
+four reported within 38 minutes, and the timing audits behind ``clocks``, ``sdc``,
+``constrained`` and ``exceptions`` took the rest, one search from each of the top's 1,100 ports
+before and after the constraints.
+
+.. table::
+
+   =====  ======  =================  ==============
+   Mode   Corner  Setup slack (ps)   Hold slack (ps)
+   =====  ======  =================  ==============
+   func   SS      +65.4              +36.4
+   func   TT      +240.9             +21.0
+   func   FF      +319.4             +9.5
+   shift  SS      +110.5             +36.4
+   shift  TT      +465.1             +21.0
+   shift  FF      +657.5             +9.5
+   =====  ======  =================  ==============
+
+Port skew of ``core_clk`` was at most 45.6 ps (limit 62.5 ps), clock slew 34.9 ps (limit 60 ps),
+static IR drop 1.57% on VDD and 1.50% on VSS (limit 2.0%), power 178.6 mW in the workload at TT
+(170.1 mW of it in the slices and the macros), and routing, LVS, equivalence, the RTL match,
+crossings, electrical checks and the sampled DRC windows were clean. The slice's whole run before
+it (r09a) gave SIGNOFF PASS with the figures of r08.

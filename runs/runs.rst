@@ -42,4 +42,6 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
                     new machine, SIGNOFF PASS
    r09b   377d253   sf_agent, routed, hold     +51.9       0          +10.9,      0           0 router  83,813       r09
                     ECO, and flat                                     +10.7 FF
+   r09c   bc995d5   sf_agent, SIGNOFF PASS     +65.4       0          +9.5 FF     0           0         83,813       r09
+                    (whole run, --record)
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========

@@ -1,4 +1,22 @@
 name,figure,value
+sf_agent,bench_cycles,9755
+sf_agent,bench_requests_per_cycle,1.995
+sf_agent,bench_requests_per_cycle_slow_peers,1.917
+sf_agent,bench_single_slice_rate,0.5
+sf_agent,bench_snoop_latency,10
+sf_agent,cell_area_um2,5969.37
+sf_agent,core_area_um2,81270.5
+sf_agent,die_area_um2,83812.3
+sf_agent,excepted_endpoints,3922
+sf_agent,exceptions,17
+sf_agent,hold_slack_ns,0.009461
+sf_agent,max_delays_ns,11.25
+sf_agent,period_ns,1.25
+sf_agent,power_mw,178.615
+sf_agent,setup_slack_ns,0.065432
+sf_agent,synth_cells,24527
+sf_agent,timed_endpoints,29432
+sf_agent,wire_length_um,343662
 sf_slice,bench_cycles,9755
 sf_slice,bench_requests_per_cycle,1.995
 sf_slice,bench_requests_per_cycle_slow_peers,1.917

@@ -11,13 +11,14 @@ payload macros, 34 macros in all.
 
 ![Top level after placement: four slices in a row, the spine above them, the payload macros and the monitor keep-out](doc/images/sf_agent_placed.png)
 
-The design is **not signed off**. Both levels are routed to GDS with their hand-off views. The RTL
-was frozen at commit 4430d69 and changed once since, at commit 4150de9, for three faults that a
-reading of the plan against the requirements found (design review R14 to R16: a FLUSH snoop after
-every core reset, and reset assertion through the synchronizers; `runs/r08_review_cases.rst`).
-The slice is signed off on that RTL: its whole sign-off run gave SIGNOFF PASS
-(`runs/excerpts/sf_slice_signoff.txt`). The top's whole sign-off is recorded in
-`runs/excerpts/sf_agent_signoff.txt`, and what it leaves open is listed below.
+Both levels give SIGNOFF PASS in their whole sign-off runs, on layouts rebuilt from the committed
+files (`runs/excerpts/sf_slice_signoff.txt`, `runs/excerpts/sf_agent_signoff.txt`), and the
+project's own checks pass on the same layouts. The design is not yet declared signed off, because
+`make signoff` has not run from a clean checkout to its end in one invocation, and the bench gained
+two phases after the whole runs (those were repeated with `--only`, see below). The RTL was frozen
+at commit 4430d69 and changed once since, at commit 4150de9, for three faults that a reading of the
+plan against the requirements found (design review R14 to R16: a FLUSH snoop after every core
+reset, and reset assertion through the synchronizers; `runs/r08_review_cases.rst`).
 
 ## Targets and results
 
@@ -27,42 +28,43 @@ commit, and `runs/` holds a record of each.
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Clock `core_clk` at SS, placed, with scan, clock gates, 5% OCV and 40 ps uncertainty | WNS no worse than -62 ps | slice +118.7 ps, top +53.4 ps | r02b, r04 |
-| Clock `core_clk` after routing, SS and FF, both modes | slack not negative | slice setup +155.3 ps at SS, hold +8.6 ps at FF; top setup +65.4 ps (func SS), +110.6 ps (shift SS), hold +7.6 ps at FF (sign-off's slack check) | r08 |
-| Flat timing across the hierarchy, SS and FF, func and shift | slack not negative | setup +51.9 ps (func SS); hold -0.7 ps at FF on one scan input path, **open** | r08, `make flat-timing` |
-| Ingress-to-snoop latency, uncontended, both edge parities | at most 11 cycles | 10 cycles | bench `+test=latency`, r08 |
-| Throughput, interleaved workload | at least 1.99 requests per cycle | 1.995 | bench `+test=workload`, r08 |
+| Clock `core_clk` after routing, SS and FF, both modes | slack not negative | slice setup +155.3 ps at SS, hold +8.6 ps at FF; top setup +65.4 ps (func SS) and +110.5 ps (shift SS), hold +9.5 ps at FF in both modes (sign-off's slack check) | r09 |
+| Flat timing across the hierarchy, SS and FF, func and shift | slack not negative | setup +51.9 ps (func SS), +97.4 ps (shift SS); hold +10.7 ps at FF in both modes, after the hold ECO | r09, `make flat-timing` |
+| `core_clk` insertion delay, slices against top | means within 5% of the period | slices 40.2 ps (SS) and 15.1 ps (FF) before the top | r09, `make flat-timing` |
+| Ingress-to-snoop latency, uncontended, both edge parities | at most 11 cycles | 10 cycles | bench `+test=latency`, r09 |
+| Throughput, interleaved workload | at least 1.99 requests per cycle | 1.995 | bench `+test=workload`, r09 |
 | Ways per slice | 6 to 10, 8 planned | 8 | r01 |
 | Macros | 34 | 34 | r01 |
 | Cells | about 105,000 planned | 57,533 synthesized (corrected plan about 58,000) | r08 |
-| Slice floorplan | about 1:2 at 54% | 79.92 x 170.64 um, 2.14:1, 53.7% | r08 |
-| Top keep-out, pin sides, macro orientation, chains | as specified | met by the floorplan check | `make sf_agent-check-floorplan`, r08 |
-| Static IR drop | 1.0% slice, 2.0% top | slice 0.44%, top 1.57% (VDD) and 1.50% (VSS) | r08 |
-| SLVT share | at most 32% | 0% at both levels (repair uses RVT and LVT) | `make check-vt-share`, r08 |
-| Scan chains shift end to end | every chain | 4 slice chains, 24 top chains pass | `make scan-shift-slice scan-shift-top`, r08 |
-| No unknown control output after reset | four-state simulation | passes on RTL and synthesized top | `make reset-xcheck`, r08 |
-| Reset pins reach only their synchronizers (functional mode) | no other endpoint | passes; 1,837 endpoints on the frozen RTL | `make reset-paths`, r08 |
+| Slice floorplan | about 1:2 at 54% | 79.92 x 170.64 um (core 77.76 x 168.48 um), 2.14:1, 54.1% | r09 |
+| Top keep-out, pin sides, macro orientation, chains | as specified | met by the floorplan check | `make sf_agent-check-floorplan`, r09 |
+| Static IR drop | 1.0% slice, 2.0% top | slice 0.44%, top 1.57% (VDD) and 1.50% (VSS) | r08, r09 |
+| SLVT share | at most 32% | 0% at both levels (repair uses RVT and LVT) | `make check-vt-share`, r09 |
+| Scan chains shift end to end | every chain | 4 slice chains, 24 top chains pass | `make scan-shift-slice scan-shift-top`, r09 |
+| No unknown control output after reset | four-state simulation | passes on RTL and synthesized top | `make reset-xcheck`, r09 |
+| Reset pins reach only their synchronizers (functional mode) | no other endpoint | passes; 1,837 endpoints on the frozen RTL | `make reset-paths`, r08, r09 |
 | Withdrawn 256x128 shape | no instance | none in any netlist, view list or DEF | `make check-macros` |
-| Mutants | 26 of 30, 14 of 20 in control | slice 28 of 30 and 18 of 20, top 28 of 30 and 20 of 20 | r08 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | r08 |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | r09 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | r09 |
 
 ## Open items
 
-`signoff/pending` lists every item that is not met yet, with its figure and cause. Open now:
+`signoff/pending` lists every item that is not met yet, with its figure and cause, and is empty
+now. Still open:
 
-* flat timing's FF hold of -0.7 ps, in both modes, on one path from `scan_in[19]` to the scan
-  input of a clock-gated pending-table register (sign-off's own hold at the top passes; flat timing
-  counts the slices' registers into the mean arrival that the port budgets start from); an ECO hold
-  buffer on the routed top is the planned fix;
-* the top's whole sign-off on its final layout has not run to the end: the timing audits behind
-  `clocks`, `sdc`, `constrained` and `exceptions` had not finished after 2 h 40 min on the r06
-  layout, and
-  `levels` and `record` come after them (the top's figures are not yet in `runs/signoff.csv`, so
-  the next whole run must use `--record`). Every other check of that run passed
-  (`runs/excerpts/sf_agent_signoff.txt`), IR at 1.57% on VDD and 1.50% on VSS;
-* mutants that survive within the specification's rates: four of the slice's draw (an error-log
-  way bit, one syndrome bit of way 2 and two on the injection strobe) and two of the top's (a way
-  address bit inverted at read and write alike, and one clock gate's clock inverted); better tests
-  for them are not written yet.
+* `make signoff` end to end in one invocation. The pieces ran separately on the rebuilt layouts:
+  the slice's whole run (about 13 min), the top's whole run (2 h 52 min, most of it in the timing
+  audits behind `clocks`, `sdc`, `constrained` and `exceptions`), flat timing, the own checks and
+  the hand-off views;
+* the two `ecc` phases of commit 8b4e669 came after the whole runs, whose bench, coverage, mutants
+  and gate-level simulation were repeated at both levels with `--only` and passed;
+* four surviving mutants that no port can show (an error-log way bit that changes only results
+  without an error, the injection double flag loaded while the top holds it constant, a way
+  address bit inverted at every macro access, and one pending entry's clock gate clocked on the
+  falling edge before the entry is valid); the verification plan gives the reason for each;
+* DRC runs on a sample of the die's windows (173 of 864 at the top, 36 of 144 at the slice), as
+  the sign-off command draws them, and the way and payload macros have typical timing views only,
+  so paths through them are estimates.
 
 ## Building and testing
 
