@@ -78,10 +78,11 @@ coverage) and early runs of both levels, and ends with a count of passed and fai
 | `make ci` | the CI steps above |
 | `make synth-slice synth-top` | synthesis of each level |
 | `make sf_slice-final sf_slice-views sf_agent-place` | slice to GDS with its views, then the top through placement |
+| `make sf_agent-final sf_agent-views` | the top through routing, its hold ECO (`flow/eco.tcl`) and GDS, with its views |
 | `make sf_slice-signoff sf_agent-signoff` | the whole sign-off of each level |
 | `make signoff` | every level from the committed files to GDS, the sign-off command and the project's own checks |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
-| `make flat-timing` | flat timing of both levels at SS and FF in both modes |
+| `make flat-timing` | flat timing of both levels at SS and FF in both modes, with the clock insertion delay of each level |
 | `make own-checks` | scan shift, four-state reset simulation, reset paths, SLVT share |
 | `make equiv-slice` | equivalence of the placed slice netlist with the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
