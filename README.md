@@ -64,7 +64,9 @@ now. Still open:
   falling edge before the entry is valid); the verification plan gives the reason for each;
 * DRC runs on a sample of the die's windows (173 of 864 at the top, 36 of 144 at the slice), as
   the sign-off command draws them, and the way and payload macros have typical timing views only,
-  so paths through them are estimates.
+  so paths through them are estimates;
+* the top's match of its final netlist with the RTL rests on 20,000 random cycles for 5 of its
+  21,715 compare points (the pending table's occupancy counters), where the proof was incomplete.
 
 ## Building and testing
 
