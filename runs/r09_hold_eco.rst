@@ -113,4 +113,6 @@ Port skew of ``core_clk`` was at most 45.6 ps (limit 62.5 ps), clock slew 34.9 p
 static IR drop 1.57% on VDD and 1.50% on VSS (limit 2.0%), power 178.6 mW in the workload at TT
 (170.1 mW of it in the slices and the macros), and routing, LVS, equivalence, the RTL match,
 crossings, electrical checks and the sampled DRC windows were clean. The slice's whole run before
-it (r09a) gave SIGNOFF PASS with the figures of r08.
+it (r09a) gave SIGNOFF PASS with the figures of r08. The slice's whole run was repeated at
+commit cdde000 with the new bench (r09d), and gave SIGNOFF PASS with the same figures and the
+mutation draw at 29 of 30 and 19 of 20 (``runs/excerpts/sf_slice_signoff.txt``).

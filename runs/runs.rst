@@ -44,4 +44,6 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
                     ECO, and flat                                     +10.7 FF
    r09c   bc995d5   sf_agent, SIGNOFF PASS     +65.4       0          +9.5 FF     0           0         83,813       r09
                     (whole run, --record)
+   r09d   cdde000   sf_slice, SIGNOFF PASS     +155.3      0          +8.6 FF     0           0         13,638       r09
+                    with the new bench
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========

@@ -15,7 +15,8 @@ Both levels give SIGNOFF PASS in their whole sign-off runs, on layouts rebuilt f
 files (`runs/excerpts/sf_slice_signoff.txt`, `runs/excerpts/sf_agent_signoff.txt`), and the
 project's own checks pass on the same layouts. The design is not yet declared signed off, because
 `make signoff` has not run from a clean checkout to its end in one invocation, and the bench gained
-two phases after the whole runs (those were repeated with `--only`, see below). The RTL was frozen
+two phases after the top's whole run (the slice's whole run was repeated with them, and the top's
+bench, coverage, mutants and gate-level simulation with `--only`). The RTL was frozen
 at commit 4430d69 and changed once since, at commit 4150de9, for three faults that a reading of the
 plan against the requirements found (design review R14 to R16: a FLUSH snoop after every core
 reset, and reset assertion through the synchronizers; `runs/r08_review_cases.rst`).
@@ -56,8 +57,8 @@ now. Still open:
   the slice's whole run (about 13 min), the top's whole run (2 h 52 min, most of it in the timing
   audits behind `clocks`, `sdc`, `constrained` and `exceptions`), flat timing, the own checks and
   the hand-off views;
-* the two `ecc` phases of commit 8b4e669 came after the whole runs, whose bench, coverage, mutants
-  and gate-level simulation were repeated at both levels with `--only` and passed;
+* the two `ecc` phases of commit 8b4e669 came after the top's whole run, whose bench, coverage,
+  mutants and gate-level simulation were repeated with `--only` and passed;
 * four surviving mutants that no port can show (an error-log way bit that changes only results
   without an error, the injection double flag loaded while the top holds it constant, a way
   address bit inverted at every macro access, and one pending entry's clock gate clocked on the
