@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned 17,000 cells of the top's own; ceiling at twice that
+# first planned at 17,000 cells of the top's own, ceiling at twice that; the first
+# synthesis gave about 25,000, and the ceiling stands
 cells = 34000
 
 [limits]
@@ -74,3 +75,8 @@ max = 11
 [[goal]]
 figure = "bench_requests_per_cycle"
 min = 1.99
+
+# the outline at RTL freeze: four slices in a row, 10 um channels, a 60 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 84000
