@@ -35,5 +35,17 @@ slice_view = VIEW_NETLIST=$(1) VIEW_SDC=$(2) VIEW_LIB=$(3) $(PNR_RUN) -log $(3:.
 # Arguments: netlist, stages folder of its synthesis, work folder, sources.
 equiv_slice = tools/equiv_slice.sh $(1) $(2) $(3) $(4)
 
+# Equivalence of a top netlist with the RTL, the slices and payload macros compared at their pins
+# Arguments: netlist, stages folder of its synthesis, slice timing view, work folder, sources.
+equiv_top = tools/equiv_top.sh $(1) $(2) $(3) $(4) $(5)
+
+# The top proof must end in a difference (exit 1) on a copy of the netlist with one gate changed
+# Arguments: as equiv_top, then the register whose D-pin gate is changed.
+test_equiv_top = mkdir -p $(4) && python3 scripts/change_gate.py $(1) '$(6)' $(4)/netlist.v && \
+	{ tools/equiv_top.sh $(4)/netlist.v $(2) $(3) $(4)/proof $(5) > $(4)/proof.log 2>&1; status=$$?; \
+	grep -h -E '^equiv_top:|Verdict' $(4)/proof.log; \
+	if [ $$status -eq 1 ]; then echo "PASS: the top proof rejects the changed gate"; \
+	else tail -n 5 $(4)/proof.log; echo "FAIL: the top proof ended with exit $$status on the changed gate, not 1"; exit 1; fi; }
+
 # Stage log check: a constraint that matches nothing stops the flow
 STAGE_LOG_CHECK := tools/check_stage_log.sh
