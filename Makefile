@@ -2,6 +2,8 @@
 
 THREADS := 4
 SIGNOFF_CORES := 8
+# --release for the release run, which may leave nothing open
+SIGNOFF_FLAGS :=
 BUILD := build
 SLICE_BUILD := $(BUILD)/sf_slice
 TOP_BUILD := $(BUILD)/sf_agent
@@ -39,7 +41,7 @@ CI_STEPS := test-checks synth-slice synth-top equiv-slice
 
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
-.PHONY: all ci synth-slice synth-top slice-view equiv-slice check-macros test-checks clean FORCE \
+.PHONY: all ci synth-slice synth-top slice-view equiv-slice equiv-top test-equiv-top check-macros test-checks clean FORCE \
 	signoff-function-slice signoff-function-top check-docs
 
 -include flow/flow.mk model/model.mk
@@ -122,6 +124,19 @@ $(TOP_SYNTH_NETLIST) $(TOP_SYNTH_SDC) &: $(TOP_BUILD)/synth.stamp
 equiv-slice: $(SLICE_EQUIV_NETLIST) $(SLICE_SYNTH_NETLIST)
 	$(call equiv_slice,$(SLICE_EQUIV_NETLIST),$(SLICE_BUILD)/stages,$(SLICE_BUILD)/equiv,$(SLICE_RTL))
 
+# Routed top netlist against the top RTL
+# The slices stay boxes here, since equiv-slice proves them. The slice view is the one that the
+# top's synthesis read, so that its stages can guide the proof.
+TOP_EQUIV_DIR ?= $(TOP_BUILD)/equiv_top
+TOP_EQUIV_BAD_DIR ?= $(TOP_BUILD)/equiv_top_bad
+
+equiv-top: $(TOP_FINAL_NETLIST) $(TOP_SYNTH_NETLIST) $(SLICE_VIEW)
+	$(call equiv_top,$(TOP_FINAL_NETLIST),$(TOP_BUILD)/stages,$(SLICE_VIEW),$(TOP_EQUIV_DIR),$(TOP_RTL))
+
+# The proof must reject one changed gate in the pending table's occupancy counter
+test-equiv-top: $(TOP_FINAL_NETLIST) $(TOP_SYNTH_NETLIST) $(SLICE_VIEW)
+	@$(call test_equiv_top,$(TOP_FINAL_NETLIST),$(TOP_BUILD)/stages,$(SLICE_VIEW),$(TOP_EQUIV_BAD_DIR),$(TOP_RTL),u_pending_table.occupancy[1])
+
 # Withdrawn macro
 # The project and everything under build/ are searched once the netlists exist.
 check-macros: $(SLICE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST)
@@ -150,20 +165,24 @@ clean:
 # Both levels go from the committed files to GDS, then the sign-off command judges each level, the
 # slice first, and the project's own checks run on the final databases. Every step runs, and the
 # last line counts them.
-SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final sf_agent-views sf_agent-signoff \
+SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final sf_agent-views sf_agent-signoff equiv-top test-equiv-top \
 	flat-timing own-checks sf_slice-check-floorplan sf_agent-check-floorplan check-macros handoff
 
 .PHONY: signoff handoff
 signoff:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
-		echo "=== $$step"; \
+		echo "=== $$step, started $$(date -u +%H:%M:%S)"; \
+		start=$$(date +%s); \
 		if $(MAKE) --no-print-directory $$step; then \
 			passed=$$((passed + 1)); \
+			verdict=passed; \
 		else \
 			failed=$$((failed + 1)); \
 			failures="$$failures $$step"; \
+			verdict=failed; \
 		fi; \
+		echo "=== $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "failed steps:$$failures"; fi; \
 	echo "signoff: $$passed passed, $$failed failed"; \

@@ -121,7 +121,7 @@ $(SLICE_FINAL_GDS): $(SLICE_BUILD)/gds.stamp
 
 # Whole sign-off of the slice
 sf_slice-signoff: $(SLICE_FINAL_DEF) $(SLICE_FINAL_GDS) $(SLICE_SYNTH_NETLIST)
-	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sf_slice
+	signoff run signoff/sf_slice.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_slice
 
 # Abstract LEF
 $(SLICE_VIEW_DIR)/abstract.stamp: $(SLICE_VIEW_DB) FORCE

@@ -136,7 +136,7 @@ $(TOP_VIEW_DIR)/sf_agent_%.lib: $(TOP_VIEW_DIR)/timing.stamp
 
 # Whole sign-off of the top
 sf_agent-signoff: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) $(TOP_SYNTH_NETLIST) sf_slice-views
-	signoff run signoff/sf_agent.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/sf_agent
+	signoff run signoff/sf_agent.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_agent
 
 # Flat timing of both levels from their final netlists and parasitics, one session for each mode
 FLAT_TIMING_MODES = func shift
