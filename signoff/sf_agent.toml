@@ -270,3 +270,11 @@ sources.VSS = [
   ["M9", 321.160, 160.000], ["M9", 321.160, 168.000], ["M9", 311.160, 192.000], ["M9", 311.160, 200.000],
   ["M9", 311.160, 208.000], ["M9", 321.160, 192.000], ["M9", 321.160, 200.000], ["M9", 321.160, 208.000],
 ]
+
+# Faults special to this design
+
+# No FLUSH after a core reset
+[[fault]]
+name = "no_flush_after_core_reset"
+patch = "tests/cases/faults/no_flush_after_core_reset.patch"
+fails = "bench"

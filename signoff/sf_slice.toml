@@ -67,3 +67,21 @@ name = ["lk_*", "inj_*", "res_*", "core_rst_n", "scan_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Faults special to this design
+
+# Withdrawn shape in the way wrapper
+# The script is run directly, because make check-macros would first resynthesize from the
+# patched wrapper. Its report names the macro, and the run keeps the report under build/, which
+# the check searches, so sed rewords the name.
+[[fault]]
+name = "withdrawn_shape"
+patch = "tests/cases/withdrawn_macro/way_ram_withdrawn_shape.patch"
+command = "python3 scripts/check_withdrawn_macro.py . build/ | sed 's/ names .*/ names the withdrawn macro/'"
+says = "rtl/lib/sf_way_ram.sv names the withdrawn macro"
+
+# One-cycle bypass removed
+[[fault]]
+name = "no_one_cycle_bypass"
+patch = "tests/cases/faults/no_one_cycle_bypass.patch"
+fails = "bench"
