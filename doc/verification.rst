@@ -220,30 +220,75 @@ matters in every cycle in which it is valid, a mutant in a queue, a counter or a
 priority bit shows as a wrong or missing completion, snoop or response. A
 survivor is answered with a better test, not with an exclusion.
 
-Some survivors change nothing that the ports can show, so no test can catch
-them. The ones found so far are listed here with the reason.
+Some survivors change nothing that the top's ports can show in functional use,
+so no test of the agent can catch them. The ones found so far are listed here
+with the reason. Two of them do change a slice port, but only in a way that the
+top never passes on, and the testbench sees the slices only through the top.
 
-.. table:: Survivors that the ports cannot show
+.. list-table:: Survivors that the top's ports cannot show
+   :header-rows: 1
+   :widths: 24 76
 
-   ==============================================  ===============================================================
-   Mutant                                          Why no port shows it
-   ==============================================  ===============================================================
-   ``sf_entry_update``: bit 2 of the lowest        It changes ``res_err_way`` from 0 to 4 only in results without
-   error way stuck at 1 after the way 5 step       any error, and the top reads the way field only into ERROR_LOG,
-                                                   for a result with an error flag.
-   ``sf_slice_control``: ``inject_double``         The top's INJECT fields change only by a write while arm reads
-   loaded in every cycle                           0, and arm reads 1 from the pulse until after the slice's
-                                                   armed write, so the register holds the same value whenever
-                                                   the slice is armed.
-   ``sf_slice_control``: one bit of                Every macro access and the sweep counter see the same inverted
-   ``way_address`` inverted at the register        bit. The sweep still writes all 256 sets and ends at the same
-                                                   edge, and afterwards each set lives in another word of every
-                                                   macro, which no lookup can tell.
-   ``sf_pending_table``: clock of one entry's      The entry's fields load at the falling edge of their allocation
-   clock gate inverted                             cycle with the values that the rising edge would take. Until
-                                                   then the entry is not valid and has no queued snoop, so nothing
-                                                   reads them.
-   ==============================================  ===============================================================
+   * - Mutant
+     - Why no port of the top shows it
+   * - ``sf_entry_update``: bit 2 of the lowest error way stuck at 1 after the
+       way 5 step (slice draw, number 2)
+     - An error in way 5, 6 or 7 already sets bit 2, and an error in ways 0 to 4
+       replaces the value in the later steps, so the field changes only when no
+       way has an error. The slice port ``res_err_way`` then reads 4 where the
+       specification gives 0. The error flags and the way field load into the
+       result register at the same edge. The top reads the field only into
+       ERROR_LOG, and it takes a slice's way there only from a result with one
+       of the two flags set. No counter or status bit reads it.
+   * - ``sf_slice_control``: ``inject_double`` loaded in every cycle (slice
+       draw, number 92)
+     - The slice's ``inj_double`` comes from the top's INJECT register. A write
+       with arm 1 at edge E loads the double bit together with the pulse, the
+       slice takes the pulse at E+1 and stores its next entry write, at edge C,
+       with the error. The top clears arm at C+2, when that write's result has
+       reached the registers, and refuses every INJECT write while arm reads 1.
+       A core reset clears the register and disarms the slice at the same edge.
+       The double bit is therefore constant from E to C+2, and the slice always
+       uses the value it took with the pulse. Only a change of ``inj_double``
+       at the slice port while the slice is armed would show it.
+   * - ``sf_slice_control``: bit 2 of ``way_address`` inverted at the register
+       output (top draw, number 3, slice 1)
+     - Every reader sees the same inverted bit: the address pins of all eight
+       macros, for reads and writes alike, and the sweep's increment and end
+       test. From reset the sweep writes the words 4, 1, 6, 3, 0, 5, 2, 7, 12
+       and so on (each the previous one plus 1 with bit 2 inverted), which
+       covers all 256 words once and reaches 255 after exactly 255 steps, so
+       ``lk_ready`` rises at the specified edge. From then on set s lives in
+       word s xor 4 of every macro, and the macros are not ports. No port of
+       either level shows it.
+   * - ``sf_pending_table``: clock of entry 22's clock gate inverted (top draw,
+       number 9)
+     - The gate opens at the falling edge, so the entry's address, sector,
+       ownership, requester and channel load half a cycle before the rising
+       edge of their allocation. Their enable and data come only from
+       registers (the result queue heads, the table's valid bits and the room
+       registers), and no input of the top reaches them, so both edges load the
+       same values. During that half cycle the entry is still free. Every
+       reader masks the fields with the entry's valid bit (ingress match, result
+       and victim match, completion pick, retirement), except the snoop reader,
+       which reads an entry only for a snoop queued to it, and such an entry
+       is valid until that peer has answered. The mutant would show with
+       ``scan_en`` at 1 during traffic, which opens every gate in every cycle,
+       or with a peer that answers a snoop it has not yet sampled. The interface
+       excludes both in functional use.
+
+Each of the four was also applied by hand to a copy of the RTL of commit 4150de9
+(the slice ones in all four slices), one at a time, and the bench of commit
+8b4e669 was run on it in Verilator with a fold added of every output of the
+top in every cycle in which it is valid. For each mutant the fold equalled the
+RTL's in all twelve runs. The same copy showed the
+boundaries given above. With the way-bit mutant, ``res_err_way`` of slice 0 was
+nonzero in 296 results without an error in the ``ecc`` run. The slice control
+alone, with the injection mutant, stored the codeword with one bit inverted
+instead of two when ``inj_double`` fell after the pulse. With ``scan_en`` held
+at 1 for six cycles in mid-traffic, the entry 22 mutant changed the outputs in
+11 of 138 placements of that window in the ``credits``, ``core_reset`` and
+``backpressure`` runs.
 
 From RTL freeze on, all runs together must reach 90% of the RTL's lines and
 branches, as measured by the same command. Each exclusion names the module and line and gives its reason.
@@ -319,7 +364,7 @@ three random starts and from all ones (r09). The sign-off command timed them at
 11.5 s together at the slice and 12.6 s at the top, most of it in the ``ecc``
 run. The slice's mutation draw catches 29 of 30 and 19 of 20 in control logic,
 and the top's 28 of 30 and 20 of 20. The four survivors are the four listed
-above as invisible at the ports. Coverage reaches 100% of the lines and branches
+above as invisible at the top's ports. Coverage reaches 100% of the lines and branches
 at both levels.
 
 The scan-shift simulation passes on the stitched netlists of both levels: the
