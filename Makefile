@@ -166,9 +166,9 @@ clean:
 # slice first, and the project's own checks run on the final databases. Every step runs, and the
 # last line counts them.
 SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final sf_agent-views sf_agent-signoff equiv-top test-equiv-top \
-	flat-timing own-checks sf_slice-check-floorplan sf_agent-check-floorplan check-macros handoff
+	flat-timing own-checks sf_slice-check-floorplan sf_agent-check-floorplan check-macros handoff handoff-timing test-handoff-timing
 
-.PHONY: signoff handoff
+.PHONY: signoff
 signoff:
 	@passed=0; failed=0; failures=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -188,15 +188,4 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Hand-off views for chip integration: GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-HANDOFF := $(BUILD)/handoff
-
-handoff: sf_slice-final sf_slice-views sf_agent-final sf_agent-views
-	mkdir -p $(HANDOFF)/sf_slice $(HANDOFF)/sf_agent
-	cp $(SLICE_BUILD)/final.gds $(SLICE_BUILD)/final.v $(SLICE_BUILD)/final.spef $(HANDOFF)/sf_slice/
-	cp $(SLICE_BUILD)/views/sf_slice.lef $(SLICE_BUILD)/views/sf_slice_*.lib $(HANDOFF)/sf_slice/
-	cp $(SLICE_FUNC_SDC) $(SLICE_SHIFT_SDC) $(HANDOFF)/sf_slice/
-	cp $(TOP_BUILD)/final.gds $(TOP_BUILD)/final.v $(TOP_BUILD)/final.spef $(HANDOFF)/sf_agent/
-	cp $(TOP_BUILD)/views/sf_agent.lef $(TOP_BUILD)/views/sf_agent_*.lib $(HANDOFF)/sf_agent/
-	cp $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(HANDOFF)/sf_agent/
-	ls -l $(HANDOFF)/sf_slice $(HANDOFF)/sf_agent
+include flow/handoff.mk
