@@ -1,0 +1,93 @@
+================================
+Snoop-filter agent hand-off note
+================================
+
+The agent now closes on ``fakeram_256x64`` macros, one filter way each, in place
+of the withdrawn 256x128 shape that held two ways per word. Each slice holds
+eight way macros, all read in every lookup, and the lookup latency is unchanged.
+Views, pins, clocks and power are in the Snoop-filter agent integration notes.
+
+Slice
+=====
+
+.. figure:: images/sf_slice_routed.png
+   :width: 200
+
+   Routed slice (r09a, commit f2ca2ca), drawn by ``flow/sf_slice/picture.tcl``
+   from the final DEF.
+
+.. table:: Way macros, 16.72 x 42 um each (r09a, commit f2ca2ca, final DEF)
+
+   ======  =====================  ================================  ===========  ==========================
+   Ways    Column                 Origins (x, y) um                 Orientation  Pins (M4)
+   ======  =====================  ================================  ===========  ==========================
+   0 to 3  west, north to south   x = 1.080, y = 127.488, 85.392,   MY           east edge, x = 17.800 um
+                                  43.248, 1.152
+   4 to 7  east, north to south   x = 62.100, same y                R0           west edge, x = 62.100 um
+   ======  =====================  ================================  ===========  ==========================
+
+The macros take 5,618 of the 7,127 um² of cells and macros (r09d, commit
+cdde000), so a column of four, 168 um high, sets the height of the 79.92 x
+170.64 um slice. The west column is mirrored so that every macro's pins face the
+central band, 44.3 um wide, where each way's check, correct and compare logic
+sits beside its own macro. The 512 bits of way data thus cross only a few
+microns. The 220 signal pins are on M5 on the north edge, which faces the spine.
+
+Top
+===
+
+.. figure:: images/sf_agent_routed.png
+   :width: 560
+
+   Routed top (r09b, commit 377d253), drawn by ``flow/sf_agent/picture.tcl``
+   from the final DEF. The wires shown are the clock trees.
+
+.. table:: Macros and keep-out of the top (r09b, commit 377d253, final DEF)
+
+   ============================================  ==================  ===========  ===============
+   Instance                                      Origin (x, y) um    Orientation  Size um
+   ============================================  ==================  ===========  ===============
+   ``u_slice0`` to ``u_slice3``                  x = 5.040, 94.944,  R0           79.92 x 170.64
+                                                 184.848, 274.800,
+                                                 y = 2.304
+   ``gen_completion[0].u_payload_ram.u_macro``   199.680, 213.888    R0           6.08 x 16.80
+   ``gen_completion[1].u_payload_ram.u_macro``   199.680, 195.072    R0           6.08 x 16.80
+   keep-out                                      215.816, 200.010                 25 x 25
+   ============================================  ==================  ===========  ===============
+
+On the 359.694 x 233.010 um die the slices stand in a row along the south edge,
+10 um apart (9.984 to 10.032 um) and about 5 um from each end, with their pins
+facing the spine. The spine takes the 60.1 um above them, not the 45 um first
+planned, because the keep-out covers 25 um of its height where about 1,500
+east-west nets cross (Snoop-filter agent design review, R12). The two
+``fakeregfile_32x46`` payload macros stand at the north edge, 10.056 um west of
+the keep-out, with their pins facing west towards the middle of the spine, where
+the result stage writes them and the completion queues read them. The keep-out
+sits above slice 2 and holds no cells and no wires below M8.
+
+Latency and throughput
+======================
+
+Latency counts from the edge that accepts a request to the edge at which the
+peer samples the snoop, on uncontended requests. The workload interleaves the
+slices on both channels, with peers that answer after 4 cycles and a warm
+filter.
+
+.. table:: Testbench figures (RTL, Verilator)
+
+   ===============================================  ===============  ==========  ==============
+   Figure                                           Limit            Measured    Run, commit
+   ===============================================  ===============  ==========  ==============
+   Ingress to snoop, 8 requests on even edges       at most 11       10 cycles   r09c, bc995d5
+   Ingress to snoop, 8 requests on odd edges        at most 11       10 cycles   r09c, bc995d5
+   Ingress to back-invalidation, 4 misses           not stated       10 cycles   r09c, bc995d5
+   Workload, requests per cycle                     at least 1.99    1.995       r09c, bc995d5
+   Workload, peers answering after 12 cycles        none, reported   1.917       r09c, bc995d5
+   ===============================================  ===============  ==========  ==============
+
+The workload took 11,968 requests in its 6,000 measured cycles, and 50.5% of them
+snooped (r09c). The slice's sign-off run with the later bench measured the same
+figures (r09d, commit cdde000). Both runs also passed these tests on the
+synthesized and final netlists. The logs are ``run.test=latency.log``,
+``run.test=workload.log`` and ``run.test=credits.log`` in
+``build/signoff/sf_agent/bench/``.

@@ -1,0 +1,114 @@
+==============================
+Snoop-filter agent release 1.0
+==============================
+
+Release 1.0 is the first release of the snoop-filter agent, built for ASAP7 at
+800 MHz at the slow corner. It is the top ``sf_agent`` with four hardened
+``sf_slice`` partitions, 8 ways of ``fakeram_256x64`` per slice and two
+``fakeregfile_32x46`` payload macros, 34 macros in all. It is taken from the
+release commit (tag v1.0), and ``make handoff`` at that commit builds its views.
+
+Contents
+========
+
+The release holds the SystemVerilog of both levels with the macro, clock-gate
+and synchronizer wrappers, the self-checking testbench and its reference model,
+the Murphi models of the protocol and the slice pipeline, the constraints of both
+modes, the flow scripts from synthesis to GDS with the top's hold ECO, the
+sign-off configurations and the documents. Routed databases, GDS, SPEF and logs
+are build results and are not part of the repository.
+
+.. table:: Hand-off views, for each level
+
+   ==========  ======================================================
+   View        Content
+   ==========  ======================================================
+   manifest    the commit, and every file with the stage that wrote it
+               and its SHA-256
+   GDS         merged layout, the top with the slices and all macros
+   LEF         abstract with pins, supply pins and obstructions
+   Liberty     timing model at SS, TT and FF
+   netlist     routed Verilog with the scan chains
+   SPEF        parasitics, one file for SS, TT and FF
+   SDC         ``func`` and ``shift`` at each corner, with the port
+               budgets as plain numbers
+   ==========  ======================================================
+
+The Snoop-filter agent integration notes describe each view, and the
+Snoop-filter agent hand-off note gives the macro placement.
+
+Figures
+=======
+
+Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and
+40 ps of setup uncertainty. Each figure names its run, and the run table in
+``runs/`` gives each run's commit.
+
+.. table:: Main figures of release 1.0
+
+   ===================================  ================  ==============  ==============  ===========
+   Figure                               Limit             sf_slice        sf_agent        Run
+   ===================================  ================  ==============  ==============  ===========
+   sign-off verdict                     SIGNOFF PASS      PASS            PASS            r09d, r09c
+   setup slack, ``func``, SS            at least 0        +155.3 ps       +65.4 ps        r09d, r09c
+   hold slack, FF, both modes           at least 0        +8.6 ps         +9.5 ps         r09d, r09c
+   flat timing, setup SS and hold FF    at least 0                        +51.9 ps,       r09b
+                                                                          +10.7 ps
+   ``core_clk`` port registers from     at most 62.5 ps   2.4 ps          45.6 ps         r09d, r09c
+   the mean arrival, SS
+   static IR drop, VDD and VSS          1.0% and 2.0%     0.44%, 0.42%    1.57%, 1.50%    r09d, r09c
+   power in the workload, TT                              39.8 mW         178.6 mW        r09d, r09c
+   ingress-to-snoop latency             at most 11                        10 cycles       r09c
+   requests per cycle, workload         at least 1.99                     1.995           r09c
+   SLVT share                           at most 32%       0%              0%              r09a, r09b
+   synthesized cells                                      8,242           24,527          r09d, r09c
+   die                                                    79.92 x         359.694 x       r09a, r09b
+                                                          170.64 um       233.010 um
+   mutants caught, all and control      26 of 30,         29 of 30,       28 of 30,       r09d, r09c
+                                        14 of 20          19 of 20        20 of 20
+   line and branch coverage             90%               100%, 100%      100%, 100%      r09d, r09c
+   ===================================  ================  ==============  ==============  ===========
+
+The top's IR limit covers the drop from the bumps to the slice pins, and the
+slice's the drop from its pins to its cells, so that the two add up to at most
+3% per rail. The latency was measured on requests accepted on both edge
+parities.
+
+Known limitations
+=================
+
+* ``make signoff`` has not yet run from a clean checkout to its end in one
+  invocation. Its pieces ran separately on the same layouts, because the top's
+  whole sign-off run alone takes 2 h 52 min (r09c), most of it in the timing
+  audits of its 1,100 ports.
+* The top's whole sign-off run (r09c) used the bench before the two ``ecc``
+  phases of commit 8b4e669. Its bench, coverage, mutants and gate-level
+  simulation were repeated with the new bench and passed, and the slice's whole
+  run used it (r09d).
+* Four mutants survive that no port can show. They change an error-log way bit
+  only in results without an error, load the injection double flag while the
+  top holds it constant, invert one way address bit at every macro access and
+  at the sweep alike, and clock one pending entry's gate on the falling edge
+  before the entry is valid. The Snoop-filter agent verification plan, section
+  Mutants and coverage, gives the reason for each.
+* The way and payload macros have typical timing views only, because the kit
+  ships no other. Every corner reads that view with a 10% derate, so timing
+  through the macros is an estimate.
+* DRC ran on the windows that the sign-off command draws, 173 of the top's 864
+  (r09c) and 36 of the slice's 144 (r09d). The other windows are unchecked.
+* The ASAP7 kit has no LVS deck, so the sign-off traced metal and vias to the
+  cells' pins and extracted no device. Transistor-level LVS was not run.
+* Static IR drop was analysed with ideal supplies, at modelled bumps every 40 um
+  for each rail at the top and at the M6 pins of the slice, because the chip's
+  bump map and package are not known to the block. A different bump map needs
+  the analysis again.
+* The match of the top's final netlist with its RTL rests on 20,000 random
+  cycles for 5 of its 21,715 compare points, the pending table's occupancy
+  counters, where the proof was incomplete (r09c).
+* The core inputs' hold in flat timing rests on the hold ECO. Flat timing moves
+  the reference of the port budgets 8.7 ps earlier at FF, because the slices'
+  registers join the mean, so the ECO repairs those inputs against an outside
+  15 ps early and flat hold is +10.7 ps (r09b). The slices' registers are clocked
+  40.2 ps before the top's at SS, inside the 62.5 ps window, so a change to the
+  clock tree of one level needs both levels rebuilt and ``make flat-timing`` run
+  again.
