@@ -33,7 +33,8 @@ stage and database that wrote it and its SHA-256.
                                                          all 34 macros
    LEF       ``<level>.lef``                             abstract with the size, the signal pins and the
                                                          supply pins (M9 at the top, M6 at the slice),
-                                                         every layer in use blocked over the whole die
+                                                         every layer in use blocked over the die but
+                                                         the top's keep-out
    Liberty   ``<level>_SS.lib``, ``<level>_TT.lib``,     timing model at SS (0.63 V, 100 C), TT and FF,
              ``<level>_FF.lib``                          with the clock insertion as clock-tree-path
                                                          tables
@@ -141,13 +142,15 @@ y = 6.16 + 10k um, VSS at y = 11.16 + 10k um). The straps centred over the
 keep-out are the M9 straps at x = 216.16, 221.16, 226.16, 231.16 and 236.16 um
 and the M8 straps at y = 201.16, 206.16, 211.16, 216.16 and 221.16 um (r09b).
 
-The LEF abstract blocks every layer up to M9 over the whole die, so the chip's
-router will put no wire of its own over the block, and the chip reaches the
-supply only on the M9 straps, from the pad layer above. A connection to the
-monitor must come down through the gaps of the mesh over the keep-out, on M8 and
-M9. That needs an abstract with those gaps open, which has not been made. A strap
-must not be removed to make room without the block's agreement, because the IR
-analysis counted every strap.
+The LEF abstract blocks every layer up to M9 over the die, so the chip's router
+puts no wire of its own over the block, and the chip reaches the supply only on
+the M9 straps, from the pad layer above. Over the keep-out the abstract is open
+on every layer below M8, where the chip places its monitor, and on M8 and M9 it
+blocks only the straps that cross the keep-out (five on M8 and six on M9, the
+easternmost M9 strap overlapping its edge by 0.456 um). A connection to the
+monitor therefore comes down through the 3.4 um gaps between those straps. A
+strap must not be removed to make room without the block's agreement, because
+the IR analysis counted every strap.
 
 
 Clocks
