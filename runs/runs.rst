@@ -46,4 +46,17 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
                     (whole run, --record)
    r09d   cdde000   sf_slice, SIGNOFF PASS     +155.3      0          +8.6 FF     0           0         13,638       r09
                     with the new bench
+   r10a   cf6f922   sf_slice, release run,     +155.3      0          +8.6 FF     0           0         13,638       r10
+                    SIGNOFF PASS (--release)
+   r10b   cf6f922   sf_agent, release run,     +65.4       0          +9.5 FF     0           0         83,812       r10
+                    SIGNOFF PASS (--release)
+   r10c   cf6f922   flat, own checks and       +51.9       0          +10.7 FF                                       r10
+                    hand-off in the release
+                    run (16 of 16 steps)
+   r10d   (layouts  DRC, seeds 1 and 2, both   not run     not run    not run     not run     0 in all  13,638,      r10
+          of r10)   levels                                                                              83,812
+   r10e   cf6f922   sf_agent, equivalence of   not run     not run    not run     not run     not run   83,812       r10
+                    the routed top with RTL
+   r10f   (session  sf_agent, timed copy of    not run     not run    not run     not run     not run   83,812       r10
+          of r09c)  the func timing audit
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
