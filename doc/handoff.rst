@@ -13,10 +13,10 @@ Slice
 .. figure:: images/sf_slice_routed.png
    :width: 200
 
-   Routed slice (r09a, commit f2ca2ca), drawn by ``flow/sf_slice/picture.tcl``
+   Routed slice (r10a, commit cf6f922), drawn by ``flow/sf_slice/picture.tcl``
    from the final DEF.
 
-.. table:: Way macros, 16.72 x 42 um each (r09a, commit f2ca2ca, final DEF)
+.. table:: Way macros, 16.72 x 42 um each (r10a, commit cf6f922, final DEF)
 
    ======  =====================  ================================  ===========  ==========================
    Ways    Column                 Origins (x, y) um                 Orientation  Pins (M4)
@@ -26,8 +26,8 @@ Slice
    4 to 7  east, north to south   x = 62.100, same y                R0           west edge, x = 62.100 um
    ======  =====================  ================================  ===========  ==========================
 
-The macros take 5,618 of the 7,127 um² of cells and macros (r09d, commit
-cdde000), so a column of four, 168 um high, sets the height of the 79.92 x
+The macros take 5,618 of the 7,127 um² of cells and macros (r10a, commit
+cf6f922), so a column of four, 168 um high, sets the height of the 79.92 x
 170.64 um slice. The west column is mirrored so that every macro's pins face the
 central band, 44.3 um wide, where each way's check, correct and compare logic
 sits beside its own macro. The 512 bits of way data thus cross only a few
@@ -39,10 +39,10 @@ Top
 .. figure:: images/sf_agent_routed.png
    :width: 560
 
-   Routed top (r09b, commit 377d253), drawn by ``flow/sf_agent/picture.tcl``
+   Routed top (r10b, commit cf6f922), drawn by ``flow/sf_agent/picture.tcl``
    from the final DEF. The wires shown are the clock trees.
 
-.. table:: Macros and keep-out of the top (r09b, commit 377d253, final DEF)
+.. table:: Macros and keep-out of the top (r10b, commit cf6f922, final DEF)
 
    ============================================  ==================  ===========  ===============
    Instance                                      Origin (x, y) um    Orientation  Size um
@@ -78,16 +78,16 @@ filter.
    ===============================================  ===============  ==========  ==============
    Figure                                           Limit            Measured    Run, commit
    ===============================================  ===============  ==========  ==============
-   Ingress to snoop, 8 requests on even edges       at most 11       10 cycles   r09c, bc995d5
-   Ingress to snoop, 8 requests on odd edges        at most 11       10 cycles   r09c, bc995d5
-   Ingress to back-invalidation, 4 misses           not stated       10 cycles   r09c, bc995d5
-   Workload, requests per cycle                     at least 1.99    1.995       r09c, bc995d5
-   Workload, peers answering after 12 cycles        none, reported   1.917       r09c, bc995d5
+   Ingress to snoop, 8 requests on even edges       at most 11       10 cycles   r10b, cf6f922
+   Ingress to snoop, 8 requests on odd edges        at most 11       10 cycles   r10b, cf6f922
+   Ingress to back-invalidation, 4 misses           not stated       10 cycles   r10b, cf6f922
+   Workload, requests per cycle                     at least 1.99    1.995       r10b, cf6f922
+   Workload, peers answering after 12 cycles        none, reported   1.917       r10b, cf6f922
    ===============================================  ===============  ==========  ==============
 
 The workload took 11,968 requests in its 6,000 measured cycles, and 50.5% of them
-snooped (r09c). The slice's sign-off run with the later bench measured the same
-figures (r09d, commit cdde000). Both runs also passed these tests on the
+snooped (r10b). The slice's sign-off run with the later bench measured the same
+figures (r10a, commit cf6f922). Both runs also passed these tests on the
 synthesized and final netlists. The logs are ``run.test=latency.log``,
 ``run.test=workload.log`` and ``run.test=credits.log`` in
 ``build/signoff/sf_agent/bench/``.

@@ -10,9 +10,10 @@ clocks, two resets, the test pins and the supply, and wires its channels to the
 fabric and to the eight peer ports. The ports and their behaviour are specified
 in the Snoop-filter agent interface.
 
-Both levels are routed to GDS. Figures here come from the routed slice of r09a,
-the routed top of r09b (with its hold ECO) and the sign-off runs on those
-layouts, r09d for the slice and r09c for the top. The run table in ``runs/``
+Both levels are routed to GDS. Figures here come from the release run r10, which
+rebuilt both levels from commit cf6f922: the slice's layout and whole sign-off
+run (r10a), the top's with its hold ECO (r10b), and the flat timing, own checks
+and hand-off that followed (r10c). The run table in ``runs/``
 gives the commit of each run, and every figure below names its run.
 
 
@@ -60,9 +61,11 @@ which belong to that layout alone, so a new layout needs new SDC files.
 ASAP7 has one set of extraction rules, so one extraction serves SS, TT and FF.
 The SPEF is extracted from the final DEF with the kit's via resistance, as the
 sign-off extracts it, and the sign-off found 60.0 pF of wire capacitance at every
-corner of the top (r09c). ``make handoff-timing`` times each level and mode at
+corner of the top (r10b). ``make handoff-timing`` times each level and mode at
 SS and FF from the hand-off files and the kit alone and compares the slack with
-the last whole sign-off run. No result of it is recorded in the run table yet.
+the last whole sign-off run. In the release run every worst setup and hold
+slack and every endpoint's slack came within 2.7 ps of the sign-off's, at both
+levels and in both modes (r10c).
 
 Each Liberty file is written in a session with one corner loaded and with no
 driving cell on the input ports, so that the fast view carries the fast
@@ -79,12 +82,12 @@ Die and pins
 ============
 
 The die is 359.694 x 233.010 um (83,812 um²), with the core 2.16 um inside each
-edge (r09b). Signals are routed on M2 to M7 and the supply mesh uses M8 and M9.
+edge (r10b). Signals are routed on M2 to M7 and the supply mesh uses M8 and M9.
 The four slices stand in a row along the south edge, and the spine above them
 holds the top's logic, the pins and the monitor keep-out. The Snoop-filter agent
 hand-off note shows the layout.
 
-.. table:: Pins by edge (r09b)
+.. table:: Pins by edge (r10b)
 
    ======  ==========================================  =====  ==========  ===============================
    Edge    Ports                                       Pins   Layers      Span along the edge
@@ -103,7 +106,7 @@ the edge and the LEF gives each pin's place. The east pins stand in peer order,
 peer 0 northmost, each peer's snoop port above its response port, on every
 second M4 and M6 track.
 
-.. table:: Peer pins on the east edge (r09b)
+.. table:: Peer pins on the east edge (r10b)
 
    ====  =================================  =================================
    Peer  ``snpP_*`` (66 pins), y in um      ``rspP_*`` (17 pins), y in um
@@ -119,7 +122,7 @@ second M4 and M6 track.
    ====  =================================  =================================
 
 On the north edge ``core_clk`` stands at x = 206.604 um and ``ring_clk`` at
-x = 180.780 um (r09b). Every north pin is west of the keep-out.
+x = 180.780 um (r10b). Every north pin is west of the keep-out.
 
 Keep-out
 --------
@@ -127,7 +130,7 @@ Keep-out
 A 25 x 25 um area holds the switch's process and thermal monitor. Its west edge
 is at 60% of the die width and its north edge 8 um below the die's north edge,
 so it spans x = 215.816 to 240.816 um and y = 200.010 to 225.010 um. The DEF
-holds a placement blockage and routing blockages on M1 to M7 over it (r09b). The
+holds a placement blockage and routing blockages on M1 to M7 over it (r10b). The
 rows stop 2 um short of it, the payload macros stand 10.056 um to its west, and
 slice 2 lies 27.1 um below it.
 
@@ -140,7 +143,7 @@ are left between them. M9 straps run north to south (VDD at x = 6.16 + 10k um,
 VSS at x = 11.16 + 10k um) and M8 straps east to west (VDD at
 y = 6.16 + 10k um, VSS at y = 11.16 + 10k um). The straps centred over the
 keep-out are the M9 straps at x = 216.16, 221.16, 226.16, 231.16 and 236.16 um
-and the M8 straps at y = 201.16, 206.16, 211.16, 216.16 and 221.16 um (r09b).
+and the M8 straps at y = 201.16, 206.16, 211.16, 216.16 and 221.16 um (r10b).
 
 The LEF abstract blocks every layer up to M9 over the die, so the chip's router
 puts no wire of its own over the block, and the chip reaches the supply only on
@@ -171,7 +174,7 @@ arrives at its own pin, and the block builds its own trees. Each clock pin
 drives the root buffer of its tree directly, so the chip's driver sees the net
 from the pin to that buffer. For ``core_clk`` at the top this net is 94.6 um of
 M7 and M6 and takes 30.8 ps at SS behind the ``BUFx4`` that the constraints
-assume as the driver (r09b, tree walked at SS with the sign-off's parasitics).
+assume as the driver (r10b, tree walked at SS with the sign-off's parasitics).
 
 The chip's clock must reach the block's port registers when it reaches its own
 registers at the other end of each channel, so its tree is balanced to the
@@ -187,25 +190,25 @@ driven by the assumed ``BUFx4``.
    Level      Clock          Corner  Mean arrival      Farthest port        Port registers   Run
                                                        register from mean
    =========  =============  ======  ================  ===================  ===============  =====
-   sf_agent   ``core_clk``   SS      431.2 ps          45.6 ps              983              r09c
-   sf_agent   ``core_clk``   TT      305.2 ps          34.6 ps              983              r09c
-   sf_agent   ``core_clk``   FF      233.0 ps          28.0 ps              983              r09c
-   sf_agent   ``ring_clk``   SS      138.8 ps          1.7 ps               93               r09c
-   sf_agent   ``ring_clk``   TT      96.5 ps           1.6 ps               93               r09c
-   sf_agent   ``ring_clk``   FF      72.3 ps           1.6 ps               93               r09c
-   sf_slice   ``core_clk``   SS      187.1 ps          2.4 ps               304              r09d
-   sf_slice   ``core_clk``   TT      130.5 ps          3.1 ps               304              r09d
-   sf_slice   ``core_clk``   FF      98.9 ps           3.5 ps               304              r09d
+   sf_agent   ``core_clk``   SS      431.2 ps          45.6 ps              983              r10b
+   sf_agent   ``core_clk``   TT      305.2 ps          34.6 ps              983              r10b
+   sf_agent   ``core_clk``   FF      233.0 ps          28.0 ps              983              r10b
+   sf_agent   ``ring_clk``   SS      138.8 ps          1.7 ps               93               r10b
+   sf_agent   ``ring_clk``   TT      96.5 ps           1.6 ps               93               r10b
+   sf_agent   ``ring_clk``   FF      72.3 ps           1.6 ps               93               r10b
+   sf_slice   ``core_clk``   SS      187.1 ps          2.4 ps               304              r10a
+   sf_slice   ``core_clk``   TT      130.5 ps          3.1 ps               304              r10a
+   sf_slice   ``core_clk``   FF      98.9 ps           3.5 ps               304              r10a
    =========  =============  ======  ================  ===================  ===============  =====
 
 The Liberty views give the same insertion as tables over the slew at the clock
 pin. For ``core_clk`` at the top the maximum clock-tree path runs from 434.0 to
 503.4 ps at SS, from 308.8 to 359.8 ps at TT and from 238.3 to 272.1 ps at FF
-over input slews of 0 to 301 ps (r09b views).
+over input slews of 0 to 301 ps (r10b views).
 
 The slices' registers are clocked on average 40.2 ps (SS) and 15.1 ps (FF)
 earlier than the top's, inside the 62.5 ps that flat timing allows between the
-levels (r09b, ``make flat-timing``). The slice's rows describe its own views,
+levels (r10c, ``make flat-timing``). The slice's rows describe its own views,
 which the top's views already include.
 
 The outside of the block takes the following share of a clock cycle in the
@@ -247,14 +250,14 @@ levels add, so the top takes 2.0% from the bumps to the slice pins and each slic
    ============================  =========  ===============  ===============  ===========
    Level                         Budget     VDD              VSS              Run
    ============================  =========  ===============  ===============  ===========
-   sf_agent, bumps to the        2.0%       1.57%, 11.0 mV   1.50%, 10.5 mV   r09c
+   sf_agent, bumps to the        2.0%       1.57%, 11.0 mV   1.50%, 10.5 mV   r10b
    slice pins
-   sf_slice, pins to cells       1.0%       0.44%, 3.1 mV    0.42%, 2.9 mV    r09d
-   both levels                   3.0%       2.01%            1.92%            r09c, r09d
+   sf_slice, pins to cells       1.0%       0.44%, 3.1 mV    0.42%, 2.9 mV    r10a
+   both levels                   3.0%       2.01%            1.92%            r10b, r10a
    ============================  =========  ===============  ===============  ===========
 
 The top's worst VDD drop is at slice 2's pins and its worst VSS drop at the
-payload macro of channel 0 (r09c). The top was analysed with ideal supplies at
+payload macro of channel 0 (r10b). The top was analysed with ideal supplies at
 modelled bumps, each bump feeding the two M9 straps of its net under a 16 um pad
 at the pad's centre and 8 um either side (``signoff/sf_agent.toml``, section
 ``power``). VDD has 54 bumps at x = 20 to 340 um and y = 20 to 220 um (324
@@ -264,7 +267,7 @@ The chip's bumps should be at that pitch or closer over the block, or the
 analysis must be repeated with the chip's bump map.
 
 In the workload the top draws 178.6 mW at TT, 170.1 mW of it in the slices and
-the macros, and each slice 39.8 mW (r09c, r09d).
+the macros, and each slice 39.8 mW (r10b, r10a).
 
 
 Resets
@@ -281,7 +284,7 @@ the window in which the ports stop are given in the Snoop-filter agent
 interface, section Resets.
 
 In the ``func`` mode each pin reaches only the first stage of its synchronizer
-(``make reset-paths``, r09), and the constraints bound that wire to 1.25 ns
+(``make reset-paths``, r10c), and the constraints bound that wire to 1.25 ns
 inside the block. In the ``shift`` mode the pins reach the logic directly, and
 the tester holds them steady while the chains shift.
 
@@ -300,14 +303,14 @@ its data.
    ==========================  ========================  ===================  ============  ========  =====
    Chains                      Flops                     Length               Shift clock   Inverts   Run
    ==========================  ========================  ===================  ============  ========  =====
-   4s to 4s+3 (s = 0 to 3)     slice s, its own chains   515, 516, 516, 516   ``core_clk``  4s only   r09a
-   16                          top                       956                  ``core_clk``  no        r09b
-   17 to 22                    top                       957 each             ``core_clk``  yes       r09b
-   23                          top, ring node            132                  ``ring_clk``  no        r09b
+   4s to 4s+3 (s = 0 to 3)     slice s, its own chains   515, 516, 516, 516   ``core_clk``  4s only   r10a
+   16                          top                       956                  ``core_clk``  no        r10b
+   17 to 22                    top                       957 each             ``core_clk``  yes       r10b
+   23                          top, ring node            132                  ``ring_clk``  no        r10b
    ==========================  ========================  ===================  ============  ========  =====
 
 The scan-shift simulation shifted a pattern through all 24 chains of the routed
-netlists and found each length and polarity as listed (r09b, ``make
+netlists and found each length and polarity as listed (r10c, ``make
 own-checks``).
 
 ``scan_en`` selects shift in every scan flop and drives the test enable of every
@@ -369,14 +372,17 @@ Some figures above rest on models, and some checks ran on part of the layout.
   Liberty and the IR power above state. No dynamic drop was analysed. The
   activity comes from the workload simulated without cell delays, so glitch
   power is left out.
-* DRC ran on a sample of the die's windows, 173 of 864 at the top (r09c) and 36
-  of 144 at the slice (r09d), drawn by the sign-off command. The other windows
-  are unchecked. Markers in rules that stock blocks break as well are counted but
+* DRC ran on samples of the die's windows drawn by the sign-off command. Three
+  draws together covered 307 of the top's 864 windows and 56 of the slice's 144
+  (r10a, r10b, r10d), with no violation. The other windows are unchecked. Markers in rules that stock blocks break as well are counted but
   not judged (176,699 at the top and 12,036 at the slice).
 * LVS at the transistor level was not run, because the ASAP7 kit has no LVS
   deck. The sign-off traced the GDS's metal and vias to the cells' pins, with the
   macros taken as their LEF pins, and extracted no device.
 * The kit has no antenna rules, so no antenna check was run.
-* The match of the top's final netlist with its RTL rests on 20,000 random
-  cycles for 5 of its 21,715 compare points (the pending table's occupancy
-  counters), where the proof was incomplete (r09c).
+* The sign-off's match of the top's final netlist with its RTL rests on 20,000
+  random cycles for 5 of its 21,715 compare points (the pending table's
+  occupancy counters), where its proof was incomplete (r10b). The equivalence
+  proof of ``make equiv-top`` proves every output and box pin of the same
+  netlist, through which those counters are read, but not the counters as
+  compare points of their own (r10c).

@@ -5,8 +5,10 @@ Snoop-filter agent release 1.0
 Release 1.0 is the first release of the snoop-filter agent, built for ASAP7 at
 800 MHz at the slow corner. It is the top ``sf_agent`` with four hardened
 ``sf_slice`` partitions, 8 ways of ``fakeram_256x64`` per slice and two
-``fakeregfile_32x46`` payload macros, 34 macros in all. It is taken from the
-release commit (tag v1.0), and ``make handoff`` at that commit builds its views.
+``fakeregfile_32x46`` payload macros, 34 macros in all. It is taken from
+commit cf6f922 (tag v1.0), at which ``make signoff`` rebuilt both levels from an
+empty ``build/`` and signed them off with the release bars in one run (r10), and
+``make handoff`` at that commit builds its views.
 
 Contents
 ========
@@ -49,24 +51,24 @@ Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and
    ===================================  ================  ==============  ==============  ===========
    Figure                               Limit             sf_slice        sf_agent        Run
    ===================================  ================  ==============  ==============  ===========
-   sign-off verdict                     SIGNOFF PASS      PASS            PASS            r09d, r09c
-   setup slack, ``func``, SS            at least 0        +155.3 ps       +65.4 ps        r09d, r09c
-   hold slack, FF, both modes           at least 0        +8.6 ps         +9.5 ps         r09d, r09c
-   flat timing, setup SS and hold FF    at least 0                        +51.9 ps,       r09b
+   sign-off verdict, release bars       SIGNOFF PASS      PASS            PASS            r10a, r10b
+   setup slack, ``func``, SS            at least 0        +155.3 ps       +65.4 ps        r10a, r10b
+   hold slack, FF, both modes           at least 0        +8.6 ps         +9.5 ps         r10a, r10b
+   flat timing, setup SS and hold FF    at least 0                        +51.9 ps,       r10c
                                                                           +10.7 ps
-   ``core_clk`` port registers from     at most 62.5 ps   2.4 ps          45.6 ps         r09d, r09c
+   ``core_clk`` port registers from     at most 62.5 ps   2.4 ps          45.6 ps         r10a, r10b
    the mean arrival, SS
-   static IR drop, VDD and VSS          1.0% and 2.0%     0.44%, 0.42%    1.57%, 1.50%    r09d, r09c
-   power in the workload, TT                              39.8 mW         178.6 mW        r09d, r09c
-   ingress-to-snoop latency             at most 11                        10 cycles       r09c
-   requests per cycle, workload         at least 1.99                     1.995           r09c
-   SLVT share                           at most 32%       0%              0%              r09a, r09b
-   synthesized cells                                      8,242           24,527          r09d, r09c
-   die                                                    79.92 x         359.694 x       r09a, r09b
+   static IR drop, VDD and VSS          1.0% and 2.0%     0.44%, 0.42%    1.57%, 1.50%    r10a, r10b
+   power in the workload, TT                              39.8 mW         178.6 mW        r10a, r10b
+   ingress-to-snoop latency             at most 11                        10 cycles       r10b
+   requests per cycle, workload         at least 1.99                     1.995           r10b
+   SLVT share                           at most 32%       0%              0%              r10c
+   synthesized cells                                      8,242           24,527          r10a, r10b
+   die                                                    79.92 x         359.694 x       r10a, r10b
                                                           170.64 um       233.010 um
-   mutants caught, all and control      26 of 30,         29 of 30,       28 of 30,       r09d, r09c
+   mutants caught, all and control      26 of 30,         29 of 30,       28 of 30,       r10a, r10b
                                         14 of 20          19 of 20        20 of 20
-   line and branch coverage             90%               100%, 100%      100%, 100%      r09d, r09c
+   line and branch coverage             90%               100%, 100%      100%, 100%      r10a, r10b
    ===================================  ================  ==============  ==============  ===========
 
 The top's IR limit covers the drop from the bumps to the slice pins, and the
@@ -77,38 +79,41 @@ parities.
 Known limitations
 =================
 
-* ``make signoff`` has not yet run from a clean checkout to its end in one
-  invocation. Its pieces ran separately on the same layouts, because the top's
-  whole sign-off run alone takes 2 h 52 min (r09c), most of it in the timing
-  audits of its 1,100 ports.
-* The top's whole sign-off run (r09c) used the bench before the two ``ecc``
-  phases of commit 8b4e669. Its bench, coverage, mutants and gate-level
-  simulation were repeated with the new bench and passed, and the slice's whole
-  run used it (r09d).
-* Four mutants survive that no port can show. They change an error-log way bit
-  only in results without an error, load the injection double flag while the
-  top holds it constant, invert one way address bit at every macro access and
-  at the sweep alike, and clock one pending entry's gate on the falling edge
-  before the entry is valid. The Snoop-filter agent verification plan, section
-  Mutants and coverage, gives the reason for each.
 * The way and payload macros have typical timing views only, because the kit
   ships no other. Every corner reads that view with a 10% derate, so timing
   through the macros is an estimate.
-* DRC ran on the windows that the sign-off command draws, 173 of the top's 864
-  (r09c) and 36 of the slice's 144 (r09d). The other windows are unchecked.
+* DRC ran on the windows that the sign-off command draws. Three draws on each
+  final layout covered 307 of the top's 864 windows and 56 of the slice's 144,
+  with no violation (r10a, r10b, r10d). The other windows are unchecked.
 * The ASAP7 kit has no LVS deck, so the sign-off traced metal and vias to the
   cells' pins and extracted no device. Transistor-level LVS was not run.
 * Static IR drop was analysed with ideal supplies, at modelled bumps every 40 um
   for each rail at the top and at the M6 pins of the slice, because the chip's
   bump map and package are not known to the block. A different bump map needs
   the analysis again.
-* The match of the top's final netlist with its RTL rests on 20,000 random
-  cycles for 5 of its 21,715 compare points, the pending table's occupancy
-  counters, where the proof was incomplete (r09c).
+* Four mutants survive that no port of the top can show. They change an
+  error-log way bit only in results without an error, load the injection double
+  flag while the top holds it constant, invert one way address bit at every
+  macro access and at the sweep alike, and clock one pending entry's gate on the
+  falling edge before the entry is valid. The Snoop-filter agent verification
+  plan, section Mutants and coverage, gives the reason for each.
+* The sign-off's match of the top's final netlist with its RTL rests on 20,000
+  random cycles for 5 of its 21,715 compare points, the pending table's
+  occupancy counters (r10b). The project's own equivalence proof of the same
+  netlist proves every output and macro pin through which they are read, but
+  not the counters as compare points of their own (r10c).
+* The router's own extraction leaves the via resistance out. Flat timing and the
+  levels' timing views rest on it, which moved the slice's setup by about 2 ps.
+  The sign-off and the hand-off SPEF use the kit's via resistance.
 * The core inputs' hold in flat timing rests on the hold ECO. Flat timing moves
   the reference of the port budgets 8.7 ps earlier at FF, because the slices'
   registers join the mean, so the ECO repairs those inputs against an outside
-  15 ps early and flat hold is +10.7 ps (r09b). The slices' registers are clocked
-  40.2 ps before the top's at SS, inside the 62.5 ps window, so a change to the
-  clock tree of one level needs both levels rebuilt and ``make flat-timing`` run
-  again.
+  15 ps early and flat hold is +10.7 ps (r10c). The slices' registers are
+  clocked 40.2 ps before the top's at SS, inside the 62.5 ps window, so a change
+  to the clock tree of one level needs both levels rebuilt and ``make
+  flat-timing`` run again.
+* ``core_clk`` reaches the top's registers about 460 ps after the port at SS. An
+  in-place swap of the tree cells to LVT took about 100 ps off at the top and
+  40 ps in the slice without losing skew or hold, but it needs both levels
+  rebuilt and their hold repaired again, so it was left for a later release
+  (``runs/r10_release.rst``).

@@ -373,7 +373,9 @@ slices' own netlists in place. The four-state reset simulation passes on the RTL
 and on the synthesized top with the slice RTL. Both run in CI (``make
 own-checks``).
 
-Both levels are routed to GDS. The slice's whole sign-off run, rebuilt from the
-committed files, gave SIGNOFF PASS (r09), with the bench of that time. The
-runs of the bench, coverage, mutants and gate-level simulation were repeated at
-both levels with the bench of commit 8b4e669, and passed.
+Both levels are routed to GDS. In the release run (r10), ``make signoff``
+rebuilt both levels from commit cf6f922 with the bench of commit 8b4e669, and
+each level's whole sign-off run with the release bars gave SIGNOFF PASS: bench,
+coverage, mutants and gate-level simulation included, and the design's own
+faults (the withdrawn shape in the way wrapper, the one-cycle bypass removed,
+the FLUSH after a core reset removed), each of which the run caught.
