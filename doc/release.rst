@@ -6,7 +6,7 @@ Release 1.0 is the first release of the snoop-filter agent, built for ASAP7 at
 800 MHz at the slow corner. It is the top ``sf_agent`` with four hardened
 ``sf_slice`` partitions, 8 ways of ``fakeram_256x64`` per slice and two
 ``fakeregfile_32x46`` payload macros, 34 macros in all. It is taken from
-commit cf6f922 (tag v1.0), at which ``make signoff`` rebuilt both levels from an
+commit cf6f922, at which ``make signoff`` rebuilt both levels from an
 empty ``build/`` and signed them off with the release bars in one run (r10), and
 ``make handoff`` at that commit builds its views.
 

@@ -16,7 +16,7 @@ the sign-off on 10 cores.
 The run ended with ``signoff: 16 passed, 0 failed`` after 3 h 22 min 54 s of wall time. Both levels
 gave SIGNOFF PASS with the release bars: the slice with 30 checks (r10a) and the top with 31 (r10b),
 ``levels`` and ``faults`` included. Every own script passed (r10c). The design is signed off at
-commit cf6f922, which is tagged ``v1.0``.
+commit cf6f922.
 
 Steps
 =====

@@ -13,7 +13,7 @@ payload macros, 34 macros in all.
 
 ## Release 1.0
 
-This is release 1.0 of the block, at commit cf6f922 (tag `v1.0`). `make signoff` rebuilt both
+This is release 1.0 of the block, at commit cf6f922. `make signoff` rebuilt both
 levels from that commit on a fresh clone with an empty `build/`, and ran the sign-off command's
 whole run of each level with the release bars (`--release`), the top's equivalence proof, flat
 timing, the project's own checks and the hand-off views, in one invocation of 3 h 23 min (run r10,
