@@ -91,12 +91,24 @@ if {[llength $hung_pins] != $sram_clock_pin_count} {
 # Tree
 # Skew is bounded so that the registers on port paths stay near the mean arrival that the port budgets count from.
 # The tree's nets get no non-default rule: with one, timing repair after the tree can stop on the rule (ODB-0445).
-clock_tree_synthesis \
-  -root_buf $clock_root_buffer \
-  -buf_list $clock_buffers \
-  -max_skew $clock_max_skew \
-  -max_slew $clock_max_slew \
-  -apply_ndr none
+# A level with a trunk of its own builds it first, and the tree builder then builds the leaf level alone.
+if {[info exists clock_trunk_script]} {
+  source $clock_trunk_script
+  clock_tree_synthesis \
+    -clk_nets $trunk_tree_nets \
+    -buf_list $clock_buffers \
+    {*}$trunk_leaf_options \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew \
+    -apply_ndr none
+} else {
+  clock_tree_synthesis \
+    -root_buf $clock_root_buffer \
+    -buf_list $clock_buffers \
+    -max_skew $clock_max_skew \
+    -max_slew $clock_max_slew \
+    -apply_ndr none
+}
 
 # Buffers from the clock port to a net, with no clock gate between
 # A leaf buffer behind a clock gate carries a gated clock, which an SRAM must never take.

@@ -73,7 +73,7 @@ $(TOP_BUILD)/5_1_gpl.odb $(TOP_BUILD)/5_2_stitched.odb $(TOP_BUILD)/5_3_place.od
 
 # Clock tree, setup and hold repair
 $(TOP_BUILD)/6_cts.stamp: $(TOP_BUILD)/5_3_place.odb FORCE
-	$(call content_stamp,$< $(TOP_COMMON) flow/checks.tcl flow/cts.tcl,$(PNR_VERSION))
+	$(call content_stamp,$< $(TOP_COMMON) flow/checks.tcl flow/cts.tcl flow/sf_agent/clock_trunk.tcl,$(PNR_VERSION))
 
 $(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/6_cts.stamp
 	$(TOP_STAGE) -log $(TOP_BUILD)/logs/6_cts.log flow/cts.tcl

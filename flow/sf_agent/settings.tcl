@@ -126,8 +126,28 @@ set port_buffers_kept 1
 set sram_masters {fakeregfile_32x46}
 set sram_clock_pin_count 4
 set macro_halo_x $macro_halo
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# core_clk trunk
+set clock_trunk_script flow/sf_agent/clock_trunk.tcl
+set trunk_clock_port core_clk
+set trunk_other_clock_ports {ring_clk}
+set trunk_root_cell BUFx24_ASAP7_75t_L
+set trunk_branch_cell BUFx16f_ASAP7_75t_L
+set trunk_tap_cell BUFx24_ASAP7_75t_L
+set trunk_tap_count 12
+set trunk_slice_tap_cell BUFx12f_ASAP7_75t_L
+set trunk_slice_root_cell BUFx16f_ASAP7_75t_L
+set trunk_slice_tap_offset 3.0
+set trunk_group_cell BUFx4_ASAP7_75t_L
+set trunk_group_size 56
+set trunk_gate_sizes {12 ICGx2_ASAP7_75t_L}
+set trunk_gate_large_cell ICGx5_ASAP7_75t_L
+set trunk_root_at_port 1
+set trunk_leaf_options {}
+set trunk_leaf_size 28
+set trunk_leaf_cell BUFx12f_ASAP7_75t_L
+set trunk_leaves_to_builder 0
 # Skew and slew in ps, as at the slice: the port registers stay well inside 62 ps of the mean arrival.
 set clock_max_skew 30
 set clock_max_slew 50

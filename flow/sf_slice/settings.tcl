@@ -58,8 +58,8 @@ set port_buffer_cell BUFx2_ASAP7_75t_R
 # The eight ways are clocked from the register tree's leaves, next to their pins in the central band.
 set sram_masters {fakeram_256x64}
 set sram_clock_pin_count 8
-set clock_root_buffer BUFx12_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Skew and slew in ps: sign-off holds the port registers within 62 ps (5% of the period) of the mean arrival, and clock pins to 60 ps of slew.
 set clock_max_skew 20
 set clock_max_slew 50
