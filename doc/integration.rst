@@ -62,10 +62,12 @@ ASAP7 has one set of extraction rules, so one extraction serves SS, TT and FF.
 The SPEF is extracted from the final DEF with the kit's via resistance, as the
 sign-off extracts it, and the sign-off found 60.0 pF of wire capacitance at every
 corner of the top (r10b). ``make handoff-timing`` times each level and mode at
-SS and FF from the hand-off files and the kit alone and compares the slack with
-the last whole sign-off run. In the release run every worst setup and hold
-slack and every endpoint's slack came within 2.7 ps of the sign-off's, at both
-levels and in both modes (r10c).
+SS, TT and FF from the hand-off files and the kit alone and compares the slack
+with the last whole sign-off run. In the release run every worst setup and hold
+slack and every endpoint's slack came within 2.7 ps of the sign-off's at SS and
+FF, at both levels and in both modes (r10c). The TT files were timed later, in
+the hand-off timing check on the release 1.0 layouts, where every TT slack came
+within 1.0 ps of the sign-off's.
 
 Each Liberty file is written in a session with one corner loaded and with no
 driving cell on the input ports, so that the fast view carries the fast

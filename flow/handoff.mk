@@ -95,7 +95,7 @@ $(HANDOFF)/MANIFEST.txt: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) scripts/han
 # sign-off times it, and set beside the figures of the last whole sign-off run of that level. A top
 # session takes about 7 minutes and 2.5 GB on one thread, so four sessions run side by side.
 HANDOFF_TIMING := $(BUILD)/handoff_timing
-HANDOFF_TIMING_CORNERS := SS FF
+HANDOFF_TIMING_CORNERS := $(HANDOFF_CORNERS)
 HANDOFF_TIMING_JOBS := 4
 HANDOFF_TIMING_RESULTS := $(foreach level,sf_agent sf_slice,$(foreach mode,$(HANDOFF_MODES), \
 	$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_TIMING)/$(level).$(mode).$(corner).tsv)))
