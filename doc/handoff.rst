@@ -16,6 +16,14 @@ Slice
    Routed slice (r10a, commit cf6f922), drawn by ``flow/sf_slice/picture.tcl``
    from the final DEF.
 
+.. figure:: images/sf_slice_clock_tree.png
+
+   Core clock tree of the routed slice, release 1.0 layout (run r10, r10a,
+   commit cf6f922), drawn afterwards from that run's final DEF by
+   ``flow/sf_slice/picture_clock.tcl`` (``make sf_slice-picture-clock``). Yellow nets run from the port on the
+   north edge through the root buffer and four branch buffers to the 74 leaf
+   buffers, and green nets from those to the registers and the way macros.
+
 .. table:: Way macros, 16.72 x 42 um each (r10a, commit cf6f922, final DEF)
 
    ======  =====================  ================================  ===========  ==========================
@@ -37,10 +45,28 @@ Top
 ===
 
 .. figure:: images/sf_agent_routed.png
-   :width: 560
 
-   Routed top (r10b, commit cf6f922), drawn by ``flow/sf_agent/picture.tcl``
-   from the final DEF. The wires shown are the clock trees.
+   Routed top, release 1.0 layout (run r10, r10b, commit cf6f922), drawn
+   afterwards from that run's final DEF by ``flow/sf_agent/picture_routed.tcl``
+   (``make sf_agent-picture-routed``). Signal wires on M2 to M7 are coloured by layer,
+   without the supply and clock nets. The keep-out shows its routing blockages.
+
+.. figure:: images/sf_agent_spine_east.png
+
+   East half of the spine from the same drawing, at twice the scale. The payload
+   macros and the completion logic sit west of the keep-out, and the dense
+   vertical M7 wiring east of it lies over the pending table. The per-peer snoop
+   and response logic sits at the east edge beside its pins.
+
+.. figure:: images/sf_agent_clock_tree.png
+
+   Core clock tree of the routed top, release 1.0 layout (run r10, r10b, commit
+   cf6f922), drawn afterwards from that run's final DEF by
+   ``flow/sf_agent/picture_clock.tcl`` (``make sf_agent-picture-clock``). The tree is walked from the ``core_clk``
+   port through its buffers and clock gates, and only its nets are drawn: the
+   trunk from the port to the four slice clock pins (8 nets), the branches and
+   clock gates (227 nets), and the leaf nets to the registers and payload macros
+   (522 nets). The picture shows the spine and the upper part of the slice row.
 
 .. table:: Macros and keep-out of the top (r10b, commit cf6f922, final DEF)
 

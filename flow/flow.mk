@@ -30,7 +30,7 @@ SLICE_VIEW_CORNERS = SS TT FF
 SLICE_VIEW := $(SLICE_BUILD)/views/sf_slice_SS.lib
 
 .PHONY: sf_slice-floorplan sf_slice-pdn sf_slice-scan sf_slice-place sf_slice-cts sf_slice-route sf_slice-final \
-	sf_slice-views sf_slice-picture sf_slice-check-floorplan sf_slice-early sf_slice-signoff test-check-floorplan
+	sf_slice-views sf_slice-picture sf_slice-picture-clock sf_slice-check-floorplan sf_slice-early sf_slice-signoff test-check-floorplan
 
 # Placed netlist for the equivalence proof, and the steps that CI adds
 SLICE_EQUIV_NETLIST = $(SLICE_BUILD)/5_3_place.v
@@ -45,6 +45,7 @@ sf_slice-route: $(SLICE_BUILD)/7_2_route.odb
 sf_slice-final: $(SLICE_FINAL_DEF) $(SLICE_FINAL_NETLIST) $(SLICE_FINAL_GDS)
 sf_slice-views: $(SLICE_VIEW_DIR)/sf_slice.lef $(foreach corner,$(SLICE_VIEW_CORNERS),$(SLICE_VIEW_DIR)/sf_slice_$(corner).lib)
 sf_slice-picture: $(SLICE_BUILD)/sf_slice_placed.png
+sf_slice-picture-clock: $(SLICE_BUILD)/sf_slice_clock_tree.png
 
 # Stage stamps
 # Each stage depends on a stamp of its inputs' content and the router's version, so that a stage is
@@ -141,6 +142,11 @@ $(SLICE_VIEW_DIR)/sf_slice_%.lib: $(SLICE_VIEW_DIR)/timing.stamp
 $(SLICE_BUILD)/sf_slice_placed.png: $(SLICE_BUILD)/5_3_place.def flow/sf_slice/picture.tcl
 	LEVEL=sf_slice BUILD_DIR=$(SLICE_BUILD) QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/sf_slice/picture.tcl
+
+# Picture of the routed slice's core clock tree, from the final DEF
+$(SLICE_BUILD)/sf_slice_clock_tree.png: $(SLICE_FINAL_DEF) flow/sf_slice/picture_clock.tcl flow/clock_tree.tcl
+	LEVEL=sf_slice BUILD_DIR=$(SLICE_BUILD) QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_splash -threads $(THREADS) flow/sf_slice/picture_clock.tcl
 
 # Floorplan and scan targets on the placed DEF
 sf_slice-check-floorplan: $(SLICE_BUILD)/5_3_place.def

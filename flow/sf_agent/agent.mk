@@ -15,7 +15,8 @@ TOP_COMMON = flow/common.tcl flow/sf_agent/settings.tcl flow/sf_agent/slice_view
 TOP_LEF_OPTIONS = $(SLICE_LEF_OPTIONS) --lef $(PLATFORM_LEF)/fakeregfile_32x46.lef --lef $(TOP_SLICE_LEF)
 
 .PHONY: sf_agent-floorplan sf_agent-pdn sf_agent-scan sf_agent-place sf_agent-cts sf_agent-route sf_agent-eco sf_agent-final \
-	sf_agent-views sf_agent-signoff flat-timing sf_agent-ir sf_agent-picture sf_agent-check-floorplan sf_agent-early
+	sf_agent-views sf_agent-signoff flat-timing sf_agent-ir sf_agent-picture sf_agent-picture-routed sf_agent-picture-clock \
+	sf_agent-check-floorplan sf_agent-early
 
 # Routed top, which sign-off reads and the views are written from
 TOP_FINAL_ODB = $(TOP_BUILD)/8_final.odb
@@ -39,6 +40,8 @@ sf_agent-eco: $(TOP_BUILD)/7_3_eco.odb
 sf_agent-final: $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_FINAL_GDS)
 sf_agent-views: $(TOP_VIEW_DIR)/sf_agent.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEW_DIR)/sf_agent_$(corner).lib)
 sf_agent-picture: $(TOP_BUILD)/sf_agent_placed.png
+sf_agent-picture-routed: $(TOP_BUILD)/sf_agent_routed.png $(TOP_BUILD)/sf_agent_spine_east.png
+sf_agent-picture-clock: $(TOP_BUILD)/sf_agent_clock_tree.png
 
 # Floorplan
 $(TOP_BUILD)/2_floorplan.stamp: $(TOP_NETLIST) $(TOP_SLICE_VIEWS) FORCE
@@ -159,6 +162,14 @@ sf_agent-ir: $(TOP_BUILD)/5_3_place.odb $(TOP_COMMON) flow/sf_agent/ir.tcl
 $(TOP_BUILD)/sf_agent_placed.png: $(TOP_BUILD)/5_3_place.def flow/sf_agent/picture.tcl
 	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/sf_agent/picture.tcl
 
+# Pictures of the routed top from the final DEF: signal wires of the whole die and of the spine's
+# east half, and the core clock tree
+$(TOP_BUILD)/sf_agent_routed.png $(TOP_BUILD)/sf_agent_spine_east.png &: $(TOP_FINAL_DEF) flow/sf_agent/picture_routed.tcl
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/sf_agent/picture_routed.tcl
+
+$(TOP_BUILD)/sf_agent_clock_tree.png: $(TOP_FINAL_DEF) flow/sf_agent/picture_clock.tcl flow/clock_tree.tcl
+	$(TOP_ENV) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/sf_agent/picture_clock.tcl
+
 # Floorplan and scan targets on the placed DEF
 sf_agent-check-floorplan: $(TOP_BUILD)/5_3_place.def
 	python3 scripts/check_floorplan.py --level sf_agent --def $< --settings flow/sf_agent/settings.tcl $(TOP_LEF_OPTIONS)
@@ -168,12 +179,18 @@ sf_agent-check-floorplan: $(TOP_BUILD)/5_3_place.def
 sf_agent-early: $(TOP_BUILD)/5_3_place.def $(TOP_SLICE_VIEWS) $(SLICE_VIEW_DIR)/sf_slice_TT.lib
 	signoff run signoff/sf_agent.toml -j $(THREADS) --early $< --out $(BUILD)/signoff/sf_agent.early
 
-# Small copies of the layout pictures for the README
+# Small copies of the layout pictures for the README and the hand-off note
 .PHONY: doc-pictures
-doc-pictures: $(TOP_BUILD)/sf_agent_placed.png $(TOP_FINAL_DEF) $(SLICE_BUILD)/sf_slice_placed.png
+doc-pictures: $(TOP_BUILD)/sf_agent_placed.png $(TOP_FINAL_DEF) $(SLICE_BUILD)/sf_slice_placed.png \
+		$(TOP_BUILD)/sf_agent_routed.png $(TOP_BUILD)/sf_agent_spine_east.png $(TOP_BUILD)/sf_agent_clock_tree.png \
+		$(SLICE_BUILD)/sf_slice_clock_tree.png
 	mkdir -p doc/images
 	convert $(SLICE_BUILD)/sf_slice_placed.png -resize 320x doc/images/sf_slice_placed.png
 	convert $(TOP_BUILD)/sf_agent_placed.png -resize 760x doc/images/sf_agent_placed.png
+	convert $(TOP_BUILD)/sf_agent_routed.png -resize 760x -strip -colors 256 PNG8:doc/images/sf_agent_routed.png
+	convert $(TOP_BUILD)/sf_agent_spine_east.png -resize 760x -strip -colors 256 PNG8:doc/images/sf_agent_spine_east.png
+	convert $(TOP_BUILD)/sf_agent_clock_tree.png -strip -colors 256 PNG8:doc/images/sf_agent_clock_tree.png
+	convert $(SLICE_BUILD)/sf_slice_clock_tree.png -strip -colors 256 PNG8:doc/images/sf_slice_clock_tree.png
 	python3 scripts/congestion_map.py --def $(TOP_FINAL_DEF) --report $(TOP_BUILD)/reports/7_1_congestion.rpt \
 		--lef $(SLICE_VIEW_DIR)/sf_slice.lef --lef $(PLATFORM_LEF)/fakeregfile_32x46.lef --out doc/images/sf_agent_congestion.png
 
