@@ -368,8 +368,8 @@ Top
    * - reset control
      - reset synchronizers of both domains, power-on detection
    * - clock gates
-     - about 110 ``ICGx1`` behind ``sf_clock_gate``, with ``scan_en`` on the test
-       enable
+     - 112 gates behind ``sf_clock_gate`` (``ICGx1`` in the netlist, sized in the
+       layout), with ``scan_en`` on the test enable
 
 Top pipeline
 ------------
@@ -804,14 +804,93 @@ Clocks, resets and test
    =============  =========  ======================  ============================================
 
 ``core_clk`` has one tree at the top that feeds the top's registers and the four
-slice clock pins, and each slice has its own tree. The top balances its tree to
-the slice insertion delay given by the slices' timing views. ``ring_clk`` has a
-small tree at the north edge for the ring node. Every crossing between the two
-clocks is a two-flop synchronizer (``sf_sync``) on a toggle, with its data held
-stable until it is acknowledged.
+slice clock pins, and each slice has its own tree. The slice clock pins are
+tapped early enough that the slices' registers, counting the slice insertion
+given by the slices' timing views, are clocked close to the top's mean arrival.
+``ring_clk`` has a small tree at the north edge for the ring node. Every
+crossing between the two clocks is a two-flop synchronizer (``sf_sync``) on a
+toggle, with its data held stable until it is acknowledged.
 
-About 110 clock gates (``ICGx1`` behind ``sf_clock_gate``, with ``scan_en`` on
-the test enable) gate each entry's fields, each result-queue slot and head, each
+Clock trees
+-----------
+
+Every top path pays the 5% late derate on its clock's insertion delay, and the
+chip's tree has to be built out to the same delay, so the ``core_clk`` trees are
+kept shallow. Both levels build their trees from LVT cells. Swapping the cells
+of the release 1.0 trees for their LVT versions in place took 99 ps off the
+top's insertion and 41 ps off the slice's (r10), and the tree cells are about 1%
+of either level's cells.
+
+The slice has 2,063 flops in a 78 x 168 um core. The tree builder gives it three
+levels from the pin: a ``BUFx12`` root at mid height, four branch buffers and
+about 66 leaf buffers of about 30 flops each, which is the fewest levels that
+fit the 50 ps slew aim.
+
+The top's 6,698 flops sit in the spine, 60 um high and 333 um wide, with the
+clock port on its north edge at x = 206.6 um. Of them 5,340 are behind 112 clock
+gates, whose registers can spread over 140 um of the spine, and 1,358 are
+ungated. The tree is built by a script of its own (``flow/sf_agent/clock_trunk.tcl``)
+ahead of the tree builder, which then builds only the small ``ring_clk`` tree.
+It finds the port, the slice pins, the gates and the registers by query.
+
+.. table:: Top ``core_clk`` tree
+
+   =====  ===========================  ==========  ===========================================
+   Level  Cells                        Cell        Placement and load
+   =====  ===========================  ==========  ===========================================
+   1      root                         BUFx24      under the port, on the trunk line at the
+                                                   spine registers' mean height; two branches
+   2      branches                     BUFx16f     middle of each half of the trunk line;
+                                                   five or six taps each
+   3      taps, one per used column    BUFx24      middle of each of 12 equal columns on the
+                                                   trunk line; the gates and clusters whose
+                                                   centre lies in the column
+   4      clock gates                  ICGx2,      moved to the centre of their registers;
+                                       ICGx5       ``ICGx2`` for 12 registers or fewer, else
+                                                   ``ICGx5``
+   4      cluster buffers              BUFx4       ungated registers in clusters of about 56,
+                                                   each buffer at its cluster's centre
+   5      leaf buffers                 BUFx12f     one per cluster of at most 28 registers of a
+                                                   gate or cluster buffer with more than 28
+   1      slice root                   BUFx16f     beside the root, on the port net
+   2      slice taps                   BUFx12f     3 um above each slice clock pin
+   =====  ===========================  ==========  ===========================================
+
+A gate and a cluster buffer stand at the same level, and each drives two to five
+leaf buffers, so gated and ungated registers are equally deep. No branch is
+padded with buffers of fanout one to match a gated branch. Only the gates with
+28 registers or fewer (52 of them, 828 flops) drive their registers directly,
+one cell higher than the rest. Leaf clusters come from a few rounds of k-means
+on the register positions, and a cluster of ungated registers too small for two
+leaves joins its nearest neighbour.
+
+The sizes follow from the loads. A leaf drives at most 28 scan flops at 0.45 fF
+each and about 40 um of wire at 0.17 fF/um, about 20 fF, which a ``BUFx12f``
+drives with an edge of about 30 ps at SS. A gate or cluster buffer drives two to
+five leaves at 2.3 fF each over up to 140 um of wire. The ``ICGx5`` takes about
+40 ps from clock to gated clock, and a ``BUFx4`` with two or three leaves takes
+about as long, so ungated registers arrive with gated ones. A tap drives up to
+32 gates and cluster buffers (about 2 fF each) over its 28 um column and the
+stubs to them, about 80 fF, for which the ``BUFx24`` is the strongest buffer in
+the library. The root sits under the port because the port net is driven by the
+``BUFx4`` that the constraints assume, and a root at the middle of the register
+span cost 23 ps on that net alone (r11a). Each slice tap hangs from a root of
+its own, since the four long wires to the slice pins on the spine's root net
+slowed the far branch by about 50 ps (r11a).
+
+The expected insertion at SS with the late derate adds up stage by stage: the
+port net about 15 ps, the root about 40 ps, a branch with its wire about 45 ps,
+a tap about 55 ps, a gate or cluster buffer about 40 ps and a leaf about 35 ps,
+about 230 ps in all. The tree's cells and nets are kept from timing repair after
+the tree is built, because repair at global route split long gate-to-leaf wires
+into chains of small buffers (r11a). The slices' registers then want their pins clocked about 260 - 150 = 110 ps
+after the edge at the port, since the slice's own insertion is about 150 ps. The
+slice taps reach their pins at 110 to 142 ps in the rebuilt layout (r11b). The
+measured figures of the release run are in the integration notes, section
+Clocks, and in the run record of release 1.1.
+
+The 112 clock gates (``ICGx1`` behind ``sf_clock_gate`` in the netlist, sized in
+the layout as above, with ``scan_en`` on the test enable) gate each entry's fields, each result-queue slot and head, each
 completion-queue slot, each peer-queue slot, each peer's snoop data register,
 each slice's lookup register, and the ring node's access and response registers.
 

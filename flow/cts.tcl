@@ -226,6 +226,13 @@ foreach hung $hung_pins {
 }
 global_connect
 
+# A level with a trunk of its own keeps the trunk's nets from here on.
+if {[info exists trunk_kept_nets] && $trunk_keep_nets} {
+  foreach name $trunk_kept_nets {
+    set_dont_touch [get_nets $name]
+  }
+}
+
 # Constraints again, with the built tree
 # The port budgets now count from the registers' mean clock arrival (a reference pin at every corner).
 estimate_parasitics -placement

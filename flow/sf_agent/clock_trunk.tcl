@@ -347,7 +347,15 @@ foreach port_name $trunk_other_clock_ports {
 }
 
 # Trunk cells legal and kept
+# Their nets are kept too, once the SRAM clock buffers hang on them (trunk_kept_nets): repair at global
+# route otherwise splits a long gate-to-leaf wire into a chain of small buffers, which put one register
+# 150 ps behind its neighbours.
 detailed_placement
+set trunk_kept_nets {}
 foreach inst $trunk_cells {
   set_dont_touch [get_cells [$inst getName]]
+  lappend trunk_kept_nets [[trunk_output_net $inst] getName]
+}
+foreach net $trunk_gate_nets {
+  lappend trunk_kept_nets [$net getName]
 }

@@ -148,6 +148,7 @@ set trunk_leaf_options {}
 set trunk_leaf_size 28
 set trunk_leaf_cell BUFx12f_ASAP7_75t_L
 set trunk_leaves_to_builder 0
+set trunk_keep_nets 1
 # Skew and slew in ps, as at the slice: the port registers stay well inside 62 ps of the mean arrival.
 set clock_max_skew 30
 set clock_max_slew 50
