@@ -59,4 +59,13 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
                     the routed top with RTL
    r10f   (session  sf_agent, timed copy of    not run     not run    not run     not run     not run   83,812       r10
           of r09c)  the func timing audit
+   r11a   (trials)  sf_agent, clock tree       see r11     0          +10.0       not run     not run   83,812       r11
+                    trials at the tree stage
+                    and global route
+   r11b   57a5afa   both levels rebuilt with   +75.0       0          +11.9 FF    0           0 router  13,638,      r11
+                    the designed trees, and                                                             83,812
+                    flat
+   r11c   57a5afa   sign-off slack and         +185.7,     0          +7.4 FF,    not run     not run   13,638,      r11
+                    electrical on both levels  +87.4                  +11.8 FF                          83,812
+                    (--only)
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
