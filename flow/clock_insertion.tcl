@@ -211,9 +211,4 @@ lappend lines [format "port_register_farthest %s %.1f" $farthest $farthest_dista
 set stream [open $report_file w]
 puts $stream [join $lines "\n"]
 close $stream
-
-# Names of the tree's cells, for the clock network's share of power
-set stream [open [file rootname $report_file].cells w]
-puts $stream [join [lsort [dict keys $tree_cells]] "\n"]
-close $stream
 puts [join $lines "\n"]

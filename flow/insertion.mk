@@ -40,20 +40,3 @@ test-clock-insertion:
 	@mkdir -p $(INSERTION)
 	@$(call insertion_bad_case,tests/cases/clock_insertion/missing_figure,.*sf_agent.SS.txt lacks register_arrival_mean)
 	@$(call insertion_bad_case,tests/cases/clock_insertion/slices_late,SS slice registers +80.0 ps from the top's)
-
-# Share of the clock tree's cells, with the nets they drive, in the sign-off's power figure, from the
-# cell lists that clock-insertion writes
-.PHONY: clock-power test-clock-power
-clock-power:
-	python3 scripts/clock_power.py --signoff $(BUILD)/signoff --cells $(INSERTION)
-
-# The share must not be given when a tree cell is missing from the power report
-test-clock-power:
-	@mkdir -p $(INSERTION)
-	@if python3 scripts/clock_power.py --signoff $(BUILD)/signoff --cells tests/cases/clock_power > $(INSERTION)/power_test.log 2>&1; then \
-		cat $(INSERTION)/power_test.log; echo "FAIL: the clock power share passed a tree cell that has no power"; exit 1; \
-	elif grep -q "^FAIL: .* holds 0 of the 2 cells\|^FAIL: .* holds 1 of the 2 cells" $(INSERTION)/power_test.log; then \
-		grep "^FAIL: " $(INSERTION)/power_test.log; echo "PASS: the clock power share rejects a tree cell that has no power"; \
-	else \
-		cat $(INSERTION)/power_test.log; echo "FAIL: the clock power share failed without the expected line"; exit 1; \
-	fi
