@@ -174,9 +174,11 @@ Clocks
 Setup uncertainty is 40 ps and hold uncertainty 8 ps in every mode. Each clock
 arrives at its own pin, and the block builds its own trees. Each clock pin
 drives the root buffer of its tree directly, so the chip's driver sees the net
-from the pin to that buffer. For ``core_clk`` at the top this net is 94.6 um of
-M7 and M6 and takes 30.8 ps at SS behind the ``BUFx4`` that the constraints
-assume as the driver (r10b, tree walked at SS with the sign-off's parasitics).
+from the pin to that buffer. For ``core_clk`` at the top this net runs 28 um down
+from the pin to the spine's root buffer and the slice root beside it, and takes
+17.8 ps at SS behind the ``BUFx4`` that the constraints assume as the driver
+(r11b, router's extraction). The trees themselves are described in the
+Snoop-filter agent specification, section Clock trees.
 
 The chip's clock must reach the block's port registers when it reaches its own
 registers at the other end of each channel, so its tree is balanced to the
