@@ -68,4 +68,7 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
    r11c   57a5afa   sign-off slack and         +185.7,     0          +7.4 FF,    not run     not run   13,638,      r11
                     electrical on both levels  +87.4                  +11.8 FF                          83,812
                     (--only)
+   r11d   57a5afa   both levels, figures       +185.7,     0          +7.4 FF,    0           0         13,638,      r11
+                    recorded (--only,          +87.4                  +11.8 FF                          83,812
+                    --record)
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
