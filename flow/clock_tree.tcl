@@ -1,7 +1,8 @@
 # Clock tree nets for the pictures, walked down from a clock port
 
 # Net of each tree node mapped to the net that drives its cell; the port's net maps to "". The walk
-# passes through every cell (buffer, inverter or clock gate) whose output net is a clock net.
+# passes through every buffer, inverter and clock gate on the tree, and through any other cell whose
+# output net is a clock net. Gated nets from synthesis need not be marked as clock nets.
 proc clock_tree_parents {port_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
@@ -23,7 +24,7 @@ proc clock_tree_parents {port_name} {
           if {![$pin isOutputSignal] || $child eq "NULL" || [dict exists $parents $child]} {
             continue
           }
-          if {[$child getSigType] eq "CLOCK"} {
+          if {[$child getSigType] eq "CLOCK" || [regexp {^(BUF|INV|ICG)} [[[$sink getInst] getMaster] getName]]} {
             dict set parents $child $net
             lappend next $child
           }

@@ -113,7 +113,7 @@ gui::show {
   # Legend
   set legend_step [expr {($die_x1 - $die_x0) / 4.0}]
   set x [expr {$die_x0 + $legend_step}]
-  foreach text {"trunk to the slices" "branches and clock gates" "leaf nets"} color {#ffff00 #ff0000 #00a000} {
+  foreach text {"port to the slice pins" "trunk, taps, gates and clusters" "leaf nets"} color {#ffff00 #ff0000 #00a000} {
     add_label -position [list $x $legend_y] -color $color -size 9 $text
     set x [expr {$x + $legend_step}]
   }
