@@ -297,6 +297,20 @@ The full sign-off repeats the same runs on the synthesized and on the final
 netlists, from random and all-ones starting states, so the testbench judges no
 output before reset has acted.
 
+Random starting states found one weakness (r12). ``ring_out_valid`` is a plain
+register that the synchronized ring reset clears, and it is not ANDed with that
+reset as the core's valid and ready outputs are. From a state in which the
+synchronizer's first stage starts released, the register is cleared one ring
+edge later than the testbench expects, and it can still be high at the first
+ring edge that the testbench judges with the reset pin low. The final netlist of
+release 1.1 fails this way from random states 1 and 3, which the sign-off draws.
+The same check fails from states 31 and 34 of 80 on the RTL, 11, 46 and 65 of 80
+on the synthesized top, and 61 and 75 of 80 on the final netlist of release 1.0,
+so the fault is in the RTL, and a netlist only changes which states show it. A
+copy of the RTL with the register ANDed with the synchronized reset passed all
+80 states. That change is not in the design yet, and ``signoff/pending`` lists
+the failing items.
+
 
 Scan and reset simulations
 ==========================
