@@ -17,6 +17,13 @@ TWINS = {
     "OA21x2": "AO21x1",
     "AO211x2": "OA211x2",
     "OA211x2": "AO211x2",
+    "AOI21xp5": "OAI21xp5",
+    "OAI21xp5": "AOI21xp5",
+    "AOI22xp5": "OAI22xp5",
+    "OAI22xp5": "AOI22xp5",
+    "AOI211x1": "OAI211xp5",
+    "AOI211xp5": "OAI211xp5",
+    "OAI211xp5": "AOI211xp5",
 }
 
 INSTANCE = re.compile(r"^\s*([A-Za-z][\w]*)\s+(\\\S+ |[A-Za-z_][\w$]*)\s*\((.*?)\);", re.S | re.M)
