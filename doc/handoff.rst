@@ -6,6 +6,9 @@ The agent now closes on ``fakeram_256x64`` macros, one filter way each, in place
 of the withdrawn 256x128 shape that held two ways per word. Each slice holds
 eight way macros, all read in every lookup, and the lookup latency is unchanged.
 Views, pins, clocks and power are in the Snoop-filter agent integration notes.
+Tables and figures come from the signed-off release 1.0 (r10, commit cf6f922).
+The pictures named so show the release 1.1 candidate (r12, commit 696a7c3), whose
+clock trees differ and whose macro placement, pins and latency are the same.
 
 Slice
 =====
@@ -18,11 +21,12 @@ Slice
 
 .. figure:: images/sf_slice_clock_tree.png
 
-   Core clock tree of the routed slice, release 1.0 layout (run r10, r10a,
-   commit cf6f922), drawn afterwards from that run's final DEF by
+   Core clock tree of the routed slice of the release 1.1 candidate (run r12a,
+   commit 696a7c3), drawn from the final DEF by
    ``flow/sf_slice/picture_clock.tcl`` (``make sf_slice-picture-clock``). Yellow nets run from the port on the
-   north edge through the root buffer and four branch buffers to the 74 leaf
-   buffers, and green nets from those to the registers and the way macros.
+   north edge through the root buffer and the branch buffers to the leaf buffers
+   (7 nets), and green nets from those to the registers and the way macros (62
+   nets).
 
 .. table:: Way macros, 16.72 x 42 um each (r10a, commit cf6f922, final DEF)
 
@@ -46,8 +50,8 @@ Top
 
 .. figure:: images/sf_agent_routed.png
 
-   Routed top, release 1.0 layout (run r10, r10b, commit cf6f922), drawn
-   afterwards from that run's final DEF by ``flow/sf_agent/picture_routed.tcl``
+   Routed top of the release 1.1 candidate (run r12b, commit 696a7c3), drawn
+   from the final DEF by ``flow/sf_agent/picture_routed.tcl``
    (``make sf_agent-picture-routed``). Signal wires on M2 to M7 are coloured by layer,
    without the supply and clock nets. The keep-out shows its routing blockages.
 
@@ -60,13 +64,15 @@ Top
 
 .. figure:: images/sf_agent_clock_tree.png
 
-   Core clock tree of the routed top, release 1.0 layout (run r10, r10b, commit
-   cf6f922), drawn afterwards from that run's final DEF by
+   Core clock tree of the routed top of the release 1.1 candidate (run r12b,
+   commit 696a7c3), drawn from the final DEF by
    ``flow/sf_agent/picture_clock.tcl`` (``make sf_agent-picture-clock``). The tree is walked from the ``core_clk``
-   port through its buffers and clock gates, and only its nets are drawn: the
-   trunk from the port to the four slice clock pins (8 nets), the branches and
-   clock gates (227 nets), and the leaf nets to the registers and payload macros
-   (522 nets). The picture shows the spine and the upper part of the slice row.
+   port through its buffers and clock gates, and only its nets are drawn: in
+   yellow the port net and the slice root's nets to the four slice clock pins (6
+   nets), in red the trunk along the spine with its branches and taps and the
+   nets of the gates and cluster buffers to their leaf buffers (94 nets), and in
+   green the leaf nets to the registers and payload macros (317 nets). The picture
+   shows the spine and the upper part of the slice row.
 
 .. table:: Macros and keep-out of the top (r10b, commit cf6f922, final DEF)
 

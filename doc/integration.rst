@@ -53,21 +53,23 @@ that the chip's tools do not have. The hand-off SDC files therefore give each
 port delay from the clock edge at the block's clock port. For an input the delay
 is the budget plus the corner's mean arrival, and for an output it is the budget
 less that arrival. An input's maximum and an output's minimum take the late
-arrival and the other two the early one. The mean is taken over the level's own
+arrival and the other two the early one. The arrival is that of the register
+whose midpoint between early and late lies nearest the mean over the level's own
 rising-edge registers, without macros and slices, from the final database with
-the hand-off parasitics. The first lines of each file give the arrivals it used,
+the hand-off parasitics, as the sign-off's timer counts the budgets. The first lines of each file give the arrivals it used,
 which belong to that layout alone, so a new layout needs new SDC files.
 
 ASAP7 has one set of extraction rules, so one extraction serves SS, TT and FF.
 The SPEF is extracted from the final DEF with the kit's via resistance, as the
-sign-off extracts it, and the sign-off found 60.0 pF of wire capacitance at every
-corner of the top (r10b). ``make handoff-timing`` times each level and mode at
+sign-off extracts it, and the sign-off found 56.0 pF of wire capacitance at every
+corner of the top (r12b). ``make handoff-timing`` times each level and mode at
 SS, TT and FF from the hand-off files and the kit alone and compares the slack
-with the last whole sign-off run. In the release run every worst setup and hold
-slack and every endpoint's slack came within 2.7 ps of the sign-off's at SS and
-FF, at both levels and in both modes (r10c). The TT files were timed later, in
-the hand-off timing check on the release 1.0 layouts, where every TT slack came
-within 1.0 ps of the sign-off's.
+with the last whole sign-off run. On the layouts of the release 1.1 candidate
+every worst setup and hold slack and every endpoint's slack came within 1.9 ps of
+the sign-off's at SS, TT and FF, at both levels and in both modes (r12d). The
+files of the release run itself, which took the means of the early and the late
+arrivals, missed by up to 31 ps at the top (r12c), because the ``ring_clk``
+registers arrive in two groups.
 
 Each Liberty file is written in a session with one corner loaded and with no
 driving cell on the input ports, so that the fast view carries the fast
@@ -194,26 +196,29 @@ driven by the assumed ``BUFx4``.
    Level      Clock          Corner  Mean arrival      Farthest port        Port registers   Run
                                                        register from mean
    =========  =============  ======  ================  ===================  ===============  =====
-   sf_agent   ``core_clk``   SS      431.2 ps          45.6 ps              983              r10b
-   sf_agent   ``core_clk``   TT      305.2 ps          34.6 ps              983              r10b
-   sf_agent   ``core_clk``   FF      233.0 ps          28.0 ps              983              r10b
-   sf_agent   ``ring_clk``   SS      138.8 ps          1.7 ps               93               r10b
-   sf_agent   ``ring_clk``   TT      96.5 ps           1.6 ps               93               r10b
-   sf_agent   ``ring_clk``   FF      72.3 ps           1.6 ps               93               r10b
-   sf_slice   ``core_clk``   SS      187.1 ps          2.4 ps               304              r10a
-   sf_slice   ``core_clk``   TT      130.5 ps          3.1 ps               304              r10a
-   sf_slice   ``core_clk``   FF      98.9 ps           3.5 ps               304              r10a
+   sf_agent   ``core_clk``   SS      231.1 ps          30.2 ps              981              r12b
+   sf_agent   ``core_clk``   TT      172.4 ps          21.0 ps              981              r12b
+   sf_agent   ``core_clk``   FF      140.5 ps          17.0 ps              981              r12b
+   sf_agent   ``ring_clk``   SS      82.7 ps           38.0 ps              94               r12b
+   sf_agent   ``ring_clk``   TT      58.6 ps           27.0 ps              94               r12b
+   sf_agent   ``ring_clk``   FF      45.2 ps           20.8 ps              94               r12b
+   sf_slice   ``core_clk``   SS      149.3 ps          3.1 ps               304              r12a
+   sf_slice   ``core_clk``   TT      108.6 ps          2.8 ps               304              r12a
+   sf_slice   ``core_clk``   FF      86.1 ps           3.0 ps               304              r12a
    =========  =============  ======  ================  ===================  ===============  =====
 
 The Liberty views give the same insertion as tables over the slew at the clock
-pin. For ``core_clk`` at the top the maximum clock-tree path runs from 434.0 to
-503.4 ps at SS, from 308.8 to 359.8 ps at TT and from 238.3 to 272.1 ps at FF
-over input slews of 0 to 301 ps (r10b views).
+pin. For ``core_clk`` at the top the maximum clock-tree path runs from 251.3 to
+295.6 ps at SS, from 198.5 to 223.0 ps at TT and from 168.6 to 184.4 ps at FF
+over the views' input slews (r12b views). Release 1.0 had 431.2 ps of mean
+arrival at SS and its views 434.0 to 503.4 ps (r10b).
 
-The slices' registers are clocked on average 40.2 ps (SS) and 15.1 ps (FF)
-earlier than the top's, inside the 62.5 ps that flat timing allows between the
-levels (r10c, ``make flat-timing``). The slice's rows describe its own views,
-which the top's views already include.
+The slices' registers are clocked on average 12.8 ps (SS) and 16.6 ps (FF)
+after the top's, inside the 62.5 ps that flat timing allows between the levels
+(r12c, ``make flat-timing``). The slice's rows describe its own views, which the
+top's views already include. The ``ring_clk`` registers arrive in two groups
+about 40 ps apart (``ring_out_data`` at 44.8 ps against a mean of 82.7 ps at SS),
+which the 500 ps limit of the ring ports allows.
 
 The outside of the block takes the following share of a clock cycle in the
 ``func`` mode, on every signal of the channel in both directions.

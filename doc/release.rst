@@ -1,6 +1,90 @@
-==============================
-Snoop-filter agent release 1.0
-==============================
+===========================
+Snoop-filter agent releases
+===========================
+
+Release 1.1 candidate
+=====================
+
+The release 1.1 candidate replaces the ``core_clk`` trees of release 1.0 with
+trees designed from the floorplan. It changes no RTL, testbench, constraint or
+floorplan, so the function, the pins, the macro placement and the hand-off views'
+form are those of release 1.0. At its commit 696a7c3, ``make signoff`` rebuilt
+both levels from an empty ``build/`` in one run with the release bars (r12). The
+slice gave SIGNOFF PASS and the top SIGNOFF FAIL, on one check, so the candidate
+is **not signed off**, and release 1.0 stays the signed-off release.
+
+What changed
+------------
+
+* The top's ``core_clk`` tree is built by ``flow/sf_agent/clock_trunk.tcl``
+  ahead of the tree builder: a ``BUFx24`` root under the clock port, two
+  ``BUFx16f`` branches, ten ``BUFx24`` taps along the spine, the 112 clock gates
+  (sized ``ICGx2`` or ``ICGx5``) and 21 ``BUFx4`` cluster buffers of the ungated
+  registers at one level, and ``BUFx12f`` leaf buffers by cluster. The four
+  slice clock pins have a root and taps of their own. The tree builder builds
+  only the ``ring_clk`` tree. The Snoop-filter agent specification, section Clock
+  trees, gives the structure and its sizes.
+* Both levels build their clock trees from LVT cells.
+* The top's clock tree cells and nets are kept from the timing repairs that
+  follow the tree.
+* ``make clock-insertion`` walks the routed ``core_clk`` tree of each level at SS
+  and FF with the sign-off's parasitics, and fails when the slices' registers
+  are more than 62.5 ps from the top's mean arrival. It is part of ``make
+  signoff``.
+* ``make handoff-timing`` times the TT hand-off SDC files as well.
+* ``runs/signoff.csv`` holds the recorded figures of the new layouts.
+
+.. table:: Figures of release 1.1 against release 1.0
+
+   ========================================  ===============  ================  ===========
+   Figure                                    Release 1.0      1.1 candidate     Run
+   ========================================  ===============  ================  ===========
+   sign-off verdict, release bars            PASS, PASS       PASS, FAIL        r12a, r12b
+   top registers, mean insertion, SS, late   461.6 ps         251.7 ps          r12c
+   slice registers, mean insertion, SS,      202.0 ps         160.9 ps          r12c
+   late, from the slice pin
+   slices against the top, SS and FF         -40.2, -15.1 ps  +12.8, +16.6 ps   r12c
+   port registers from the mean, slice and   3.5, 45.6 ps     3.1, 30.2 ps      r12a, r12b
+   top
+   setup slack, ``func``, SS, slice and top  +155.3, +65.4    +185.7, +87.4     r12a, r12b
+                                             ps               ps
+   hold slack, FF, slice and top             +8.6, +9.5 ps    +7.4, +11.8 ps    r12a, r12b
+   flat timing, setup SS and hold FF         +51.9, +10.7 ps  +75.0, +11.9 ps   r12c
+   power in the workload, TT                 178.6 mW         178.4 mW          r10b, r12b
+   clock network's power (top tree and four  4.9 mW           5.0 mW            r10b, r12b
+   slice trees)
+   static IR drop, VDD, slice and top        0.44%, 1.57%     0.52%, 1.57%      r12a, r12b
+   hold buffers of the top's ECO             119              76                r10, r12
+   whole top sign-off run                    2 h 49 min       1 h 27 min        r10b, r12b
+   ========================================  ===============  ================  ===========
+
+Known limitations of release 1.1
+--------------------------------
+
+* The top fails the sign-off's gate-level simulation of its final netlist from
+  random power-up states 1 and 3. The ring node's ``ring_out_valid`` is not
+  ANDed with the synchronized ring reset, so from some starting states it is
+  still high at the first ring edge that the testbench judges. The RTL and the
+  final netlist of release 1.0 fail the same way from other random states
+  (``runs/r12_release.rst``). The fix changes the ring node's RTL, which this
+  release was not to change, and ``signoff/pending`` lists the items.
+* The ``ring_clk`` registers arrive in two groups about 40 ps apart, inside the
+  500 ps of the ring ports. The hand-off SDC now counts the budgets from the
+  register nearest the mean, as the sign-off does. The release run's own files
+  took the means of the early and late arrivals and missed the sign-off by up to
+  31 ps at the top.
+* The leaf buffers of the top's tree are clustered by the tree script, not by
+  the tree builder, which built two or three levels below a gate.
+* The slice's static IR drop on VDD rose to 0.52% at a leaf buffer of its LVT
+  tree, against its 1.0% share.
+* ``test-equiv-top`` failed in the release run before its proof, because its gate
+  changer had no twin for the ``AOI211x1`` at the occupancy counter. It knows the
+  AOI and OAI pairs since, and the proof then rejects the changed gate (r12d).
+* The other limitations of release 1.0 below still apply, except the one on the
+  clock insertion delay.
+
+Release 1.0
+===========
 
 Release 1.0 is the first release of the snoop-filter agent, built for ASAP7 at
 800 MHz at the slow corner. It is the top ``sf_agent`` with four hardened
@@ -11,7 +95,7 @@ empty ``build/`` and signed them off with the release bars in one run (r10), and
 ``make handoff`` at that commit builds its views.
 
 Contents
-========
+--------
 
 The release holds the SystemVerilog of both levels with the macro, clock-gate
 and synchronizer wrappers, the self-checking testbench and its reference model,
@@ -40,7 +124,7 @@ The Snoop-filter agent integration notes describe each view, and the
 Snoop-filter agent hand-off note gives the macro placement.
 
 Figures
-=======
+-------
 
 Timing is at SS (0.63 V, 100 C) for setup and at FF for hold, with 5% OCV and
 40 ps of setup uncertainty. Each figure names its run, and the run table in
@@ -77,7 +161,7 @@ slice's the drop from its pins to its cells, so that the two add up to at most
 parities.
 
 Known limitations
-=================
+-----------------
 
 * The way and payload macros have typical timing views only, because the kit
   ships no other. Every corner reads that view with a 10% derate, so timing

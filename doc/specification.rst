@@ -885,9 +885,14 @@ about 230 ps in all. The tree's cells and nets are kept from timing repair after
 the tree is built, because repair at global route split long gate-to-leaf wires
 into chains of small buffers (r11a). The slices' registers then want their pins clocked about 260 - 150 = 110 ps
 after the edge at the port, since the slice's own insertion is about 150 ps. The
-slice taps reach their pins at 110 to 142 ps in the rebuilt layout (r11b). The
-measured figures of the release run are in the integration notes, section
-Clocks, and in the run record of release 1.1.
+slice taps reach their pins at 110 to 140 ps (r11b).
+
+The release run of the 1.1 candidate measured a mean of 251.7 ps at the top's
+registers and 160.9 ps at the slice's, at SS with the late derate, and put the
+slices' registers 12.8 ps (SS) and 16.6 ps (FF) after the top's (r12c). The
+cluster buffers and the most loaded taps take 10 to 20 ps more than the estimate
+above. The integration notes, section Clocks, give the arrivals at every
+corner.
 
 The 112 clock gates (``ICGx1`` behind ``sf_clock_gate`` in the netlist, sized in
 the layout as above, with ``scan_en`` on the test enable) gate each entry's fields, each result-queue slot and head, each

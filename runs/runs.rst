@@ -71,4 +71,18 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
    r11d   57a5afa   both levels, figures       +185.7,     0          +7.4 FF,    0           0         13,638,      r11
                     recorded (--only,          +87.4                  +11.8 FF                          83,812
                     --record)
+   r12a   696a7c3   sf_slice, release run,     +185.7      0          +7.4 FF     0           0         13,638       r12
+                    SIGNOFF PASS (--release)
+   r12b   696a7c3   sf_agent, release run,     +87.4       0          +11.8 FF    0           0         83,812       r12
+                    SIGNOFF FAIL (gatesim
+                    from random states)
+   r12c   696a7c3   flat, insertion, own       +75.0       0          +11.9 FF                                       r12
+                    checks and hand-off in
+                    the release run (15 of
+                    18 steps)
+   r12d   (on the   mended equivalence test    not run     not run    not run     not run     not run   83,812       r12
+          build     and hand-off SDC, passed
+          of r12)
+   r12e   (layouts  DRC, more draws, both      not run     not run    not run     not run     0 in all  13,638,      r12
+          of r12)   levels                                                                              83,812
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========

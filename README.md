@@ -11,27 +11,48 @@ payload macros, 34 macros in all.
 
 ![Top level after placement: four slices in a row, the spine above them, the payload macros and the monitor keep-out](doc/images/sf_agent_placed.png)
 
-## Release 1.0
+## Status
 
-This is release 1.0 of the block, at commit cf6f922. `make signoff` rebuilt both
-levels from that commit on a fresh clone with an empty `build/`, and ran the sign-off command's
-whole run of each level with the release bars (`--release`), the top's equivalence proof, flat
-timing, the project's own checks and the hand-off views, in one invocation of 3 h 23 min (run r10,
-`runs/r10_release.rst`).
+Release 1.0, at commit cf6f922, is the signed-off release of the block: `make signoff` gave SIGNOFF
+PASS at both levels with the release bars in one run from a fresh clone (run r10,
+`runs/r10_release.rst`), and it stays buildable from that commit.
+
+The head of this repository holds the release 1.1 candidate, which is **not signed off**. It replaces
+the `core_clk` trees of release 1.0 with trees designed from the floorplan and changes no RTL,
+testbench or constraint. The top's tree is built by its own script (`flow/sf_agent/clock_trunk.tcl`):
+a root under the clock port, two branches, ten taps along the spine, the clock gates and clusters of
+ungated registers at one level, and leaf buffers by cluster, all in LVT cells. The slice keeps the tree
+builder's three-level tree, now in LVT cells. The Snoop-filter agent specification, section Clock
+trees, derives the structure, and `runs/r11_clock_tree.rst` records its design.
+
+Its release run (r12, `runs/r12_release.rst`) rebuilt both levels from commit 696a7c3 on a fresh
+clone and ran `make signoff` with the release bars in 2 h 2 min. The slice gave SIGNOFF PASS. The top
+failed one check, the gate-level simulation of its final netlist from random power-up states 1 and 3.
+There the ring node's `ring_out_valid`, which is not gated by its synchronized reset, is still high at
+the first ring edge that the testbench judges. The RTL itself fails the same way from other random
+states, and so does the final netlist of release 1.0, so the fault is in the RTL and the new netlist
+only changed which states show it. The fix is a change to the ring node's RTL, outside what release
+1.1 may change, and `signoff/pending` lists the failing items.
 
 | Level | Verdict | Run |
 | --- | --- | --- |
-| `sf_slice` | SIGNOFF PASS, 30 checks, with the release bars | r10a, `runs/excerpts/sf_slice_signoff.txt` |
-| `sf_agent` | SIGNOFF PASS, 31 checks, with the release bars | r10b, `runs/excerpts/sf_agent_signoff.txt` |
+| `sf_slice` | SIGNOFF PASS, 30 checks, with the release bars | r12a, `runs/excerpts/sf_slice_signoff.txt` |
+| `sf_agent` | SIGNOFF FAIL with the release bars: 30 checks passed, `gatesim` failed (final netlist from random states 1 and 3) | r12b, `runs/excerpts/sf_agent_signoff.txt` |
 
-The run ended with `signoff: 16 passed, 0 failed`: both sign-offs, the top's equivalence proof,
-flat timing, every own script (scan shift through every chain, four-state reset simulation, reset
-paths, SLVT share, floorplan checks, withdrawn macro) and the hand-off with its timing check. The
-design is therefore signed off at commit cf6f922. The planted faults of the design (the withdrawn
-shape in the way wrapper, the one-cycle bypass removed, the FLUSH after a core reset removed) were
-each caught in that run.
+| Target of release 1.1 | Release 1.0 (r10) | Release 1.1 candidate | Run |
+| --- | --- | --- | --- |
+| Mean `core_clk` insertion at the top's registers, SS, late derate (at most 300 ps) | 461.6 ps | 251.7 ps | r12c, `make clock-insertion` |
+| Mean `core_clk` insertion at the slice's registers, own pin, SS (at most 170 ps) | 202.0 ps | 160.9 ps | r12c, `make clock-insertion` |
+| Slices' registers against the top's mean arrival, SS and FF (inside 62.5 ps) | 40.2 and 15.1 ps before | slices 12.8 ps (SS) and 16.6 ps (FF) after the top | r12c, `make flat-timing` |
+| Farthest port register from the mean arrival, top and slice (no worse) | 45.6 and 3.5 ps | top 30.2 ps, slice 3.1 ps | r12a, r12b |
+| Whole sign-off of each level, release bars | SIGNOFF PASS | slice PASS; top FAIL on gate-level simulation from random states | r12a, r12b |
+| Flat timing, setup at SS and hold at FF, both modes (not negative) | +51.9 and +10.7 ps | setup +75.0 ps (func) and +222.6 ps (shift); hold +11.9 ps | r12c, `make flat-timing` |
+| Total power at TT, workload activity (no higher) | 178.6 mW, clock network 4.9 mW (2.7%) | 178.4 mW, clock network 5.0 mW (2.8%) | r10b, r12b |
+| SLVT share per level (at most 32%), LVT share | 0%; LVT 1.2% slice, 22.3% top | 0%; LVT 2.3% slice, 14.4% top | r10, r12c, `scripts/check_vt_share.py` on the final DEFs |
+| Hold buffers of the top's ECO on the routed design | 119 | 76 | r12, `flow/eco.tcl` |
 
-Chip integration takes the views that `make handoff` writes into `build/handoff/`. The
+Chip integration takes the views that `make handoff` writes into `build/handoff/`, at commit cf6f922
+for the signed-off release 1.0. The
 [hand-off note](doc/handoff.rst) gives the macro placement and the measured latency, the
 [integration notes](doc/integration.rst) give pins, clocks, power, test and the peers'
 obligations, and the [release note](doc/release.rst) lists what the release holds and its known
@@ -44,40 +65,50 @@ commit, and `runs/` holds a record of each.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Whole sign-off of each level, release bars | SIGNOFF PASS | slice PASS (30 checks), top PASS (31 checks) | r10a, r10b |
+| Whole sign-off of each level, release bars | SIGNOFF PASS | slice PASS (30 checks); top FAIL on `gatesim` from random states 1 and 3, every other check passed | r12a, r12b |
 | Clock `core_clk` at SS, placed, with scan, clock gates, 5% OCV and 40 ps uncertainty | WNS no worse than -62 ps | slice +118.7 ps, top +53.4 ps | r02b, r04 |
-| Setup after routing, SS, func and shift | slack not negative | slice +155.3 ps; top +65.4 ps (func) and +110.5 ps (shift) | r10a, r10b |
-| Hold after routing, FF, both modes | slack not negative | slice +8.6 ps, top +9.5 ps | r10a, r10b |
-| Flat timing across the hierarchy, SS and FF, func and shift | slack not negative | setup +51.9 ps (func SS), +97.4 ps (shift SS); hold +10.7 ps at FF in both modes | r10c |
-| `core_clk` insertion delay, slices against top | means within 5% of the period | slices 40.2 ps (SS) and 15.1 ps (FF) before the top | r10c |
-| `core_clk` port registers from the mean arrival | 62.5 ps | slice 3.5 ps, top 45.6 ps | r10a, r10b |
-| Ingress-to-snoop latency, uncontended, both edge parities | at most 11 cycles | 10 cycles | bench `+test=latency`, r10b |
-| Throughput, interleaved workload | at least 1.99 requests per cycle | 1.995 | bench `+test=workload`, r10b |
+| Setup after routing, SS, func and shift | slack not negative | slice +185.7 ps; top +87.4 ps (func) and +234.7 ps (shift) | r12a, r12b |
+| Hold after routing, FF, both modes | slack not negative | slice +7.4 ps, top +11.8 ps | r12a, r12b |
+| Flat timing across the hierarchy, SS and FF, func and shift | slack not negative | setup +75.0 ps (func SS), +222.6 ps (shift SS); hold +11.9 ps at FF in both modes | r12c |
+| `core_clk` insertion delay, slices against top | means within 5% of the period | slices 12.8 ps (SS) and 16.6 ps (FF) after the top | r12c |
+| `core_clk` port registers from the mean arrival | 62.5 ps | top 30.2 ps, slice 3.1 ps | r12a, r12b |
+| Ingress-to-snoop latency, uncontended, both edge parities | at most 11 cycles | 10 cycles | bench `+test=latency`, r12b |
+| Throughput, interleaved workload | at least 1.99 requests per cycle | 1.995 | bench `+test=workload`, r12b |
 | Ways per slice | 6 to 10, 8 planned | 8 | r01 |
 | Macros | 34 | 34 | r01 |
-| Cells | about 105,000 planned | 57,495 synthesized (4 x 8,242 + 24,527; corrected plan about 58,000) | r10a, r10b |
-| Slice floorplan | about 1:2 at 54% | 79.92 x 170.64 um (core 77.76 x 168.48 um), 2.14:1, 54.1%; die 13,638 um2 against the goal of 13,700 | r10a, r10c |
-| Top die | goal at most 84,000 um2 | 359.69 x 233.01 um, 83,812 um2 | r10b |
-| Top keep-out, pin sides, macro orientation, chains | as specified | met by the floorplan check | `make sf_agent-check-floorplan`, r10c |
-| Static IR drop | 1.0% slice, 2.0% top, per rail | slice 0.44% (VDD) and 0.42% (VSS), top 1.57% (VDD) and 1.50% (VSS) | r10a, r10b |
-| SLVT share | at most 32% | 0% at both levels (repair uses RVT and LVT) | `make check-vt-share`, r10c |
-| Scan chains shift end to end | every chain | 4 slice chains, 24 top chains pass | `make own-checks`, r10c |
-| No unknown control output after reset | four-state simulation | passes on RTL and synthesized top | `make reset-xcheck`, r10c |
-| Reset pins reach only their synchronizers (functional mode) | no other endpoint | passes | `make reset-paths`, r10c |
-| Withdrawn 256x128 shape | no instance | none in any netlist, view list or DEF; the planted fault is caught | `make check-macros`, r10a, r10c |
-| Top netlist equal to the RTL | proven | 1,567 of 1,567 compare points | `make equiv-top`, r10c |
-| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | r10a, r10b |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | r10a, r10b |
-| Hand-off SDC timed with the hand-off views | within a few ps of sign-off | every worst slack and every endpoint within 2.7 ps at SS and FF, both modes, both levels | `make handoff-timing`, r10c |
+| Cells | about 105,000 planned | 57,460 synthesized (4 x 8,242 + 24,492; corrected plan about 58,000) | r12a, r12b |
+| Slice floorplan | about 1:2 at 54% | 79.92 x 170.64 um (core 77.76 x 168.48 um), 2.14:1, 54.1%; die 13,638 um2 against the goal of 13,700 | r12a, r12c |
+| Top die | goal at most 84,000 um2 | 359.69 x 233.01 um, 83,812 um2 | r12b |
+| Top keep-out, pin sides, macro orientation, chains | as specified | met by the floorplan check | `make sf_agent-check-floorplan`, r12c |
+| Static IR drop | 1.0% slice, 2.0% top, per rail | slice 0.52% (VDD) and 0.42% (VSS), top 1.57% (VDD) and 1.51% (VSS) | r12a, r12b |
+| SLVT share | at most 32% | 0% at both levels (repair uses RVT and LVT) | `make check-vt-share`, r12c |
+| Scan chains shift end to end | every chain | 4 slice chains, 24 top chains pass | `make own-checks`, r12c |
+| No unknown control output after reset | four-state simulation | passes on RTL and synthesized top | `make reset-xcheck`, r12c |
+| Reset pins reach only their synchronizers (functional mode) | no other endpoint | passes | `make reset-paths`, r12c |
+| Withdrawn 256x128 shape | no instance | none in any netlist, view list or DEF; the planted fault is caught | `make check-macros`, r12a, r12c |
+| Top netlist equal to the RTL | proven | 1,567 of 1,567 compare points | `make equiv-top`, r12c |
+| Mutants | 26 of 30, 14 of 20 in control | slice 29 of 30 and 19 of 20, top 28 of 30 and 20 of 20 | r12a, r12b |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | r12a, r12b |
+| Hand-off SDC timed with the hand-off views | within a few ps of sign-off | every worst slack and every endpoint within 1.9 ps at SS, TT and FF, both modes, both levels (r12d); the release run's own files missed by up to 31 ps at the top (r12c) | `make handoff-timing`, r12c |
 
 ## Open items
 
-`signoff/pending` is empty. What is not judged, or only estimated:
+`signoff/pending` holds one row, which keeps the release 1.1 candidate from being signed off:
+
+* `sf_agent:gatesim:final/*`: from random power-up states 1 and 3 the final netlist's
+  `ring_out_valid` is still high at the first ring edge that the testbench judges, because that
+  output is not ANDed with the synchronized ring reset as the core's valid and ready outputs are.
+  The RTL fails the same way from states 31 and 34 of 80, and release 1.0's final netlist from 61
+  and 75, so the fault is in the RTL. The fix is a change to the ring node's RTL, which release 1.1
+  was not to make (`runs/r12_release.rst`).
+
+What is not judged, or only estimated:
 
 * The way and payload macros have typical timing views only, read at every corner with a 10%
   derate, so paths through them are estimates.
-* DRC runs on the windows that the sign-off command draws. Three draws on each final layout covered
-  307 of the top's 864 windows and 56 of the slice's 144, with no violation (r10a, r10b, r10d).
+* DRC runs on the windows that the sign-off command draws. On the 1.1 layouts the release run and
+  more draws covered 243 of the top's windows and 56 of the slice's 144, with no violation (r12b,
+  r12e). The other windows are unchecked.
 * The kit has no LVS deck, so LVS traced metal to the cells' pins, and no transistor-level LVS was
   run. Static IR drop was analysed with ideal supplies at modelled bumps.
 * Four mutants survive that no port of the top can show; the verification plan gives the exact
@@ -87,11 +118,13 @@ commit, and `runs/` holds a record of each.
   which they are read.
 * The router's own extraction leaves the via resistance out, which flat timing and the timing views
   read (about 2 ps on the slice's setup). The sign-off and the hand-off SPEF include it.
-* `core_clk` reaches the top's registers about 460 ps after the port at SS. LVT tree cells would
-  take about 100 ps off without losing skew or hold, but need both levels rebuilt
-  (`runs/r10_release.rst`).
-* The top's whole sign-off run takes 2 h 49 min, most of it in the timer's search from each of the
-  356 input ports, twice. The constraints are not the cause (`runs/r10_release.rst`).
+* The `ring_clk` registers arrive in two groups about 40 ps apart, since the tree builder, now given
+  the ring nets alone, does not balance the ring node's gated branches against the rest. The ring
+  ports allow 500 ps.
+* The slice's static IR drop on VDD rose from 0.44% to 0.52%, at a leaf buffer of its LVT clock tree
+  (r12a), against its 1.0% share.
+* In the 1.1 top the leaf buffers below the gates and clusters are placed by the tree script's own
+  clustering, not by the tree builder, which built two or three levels there (r11a).
 
 ## Building and testing
 
@@ -109,13 +142,14 @@ coverage) and early runs of both levels, and ends with a count of passed and fai
 | `make sf_slice-signoff sf_agent-signoff` | the whole sign-off of each level (`SIGNOFF_FLAGS=--release` for a release) |
 | `make signoff` | every level from the committed files to GDS, the sign-off command and the project's own checks, with the wall time of each step |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/`, with a manifest |
-| `make handoff-timing` | the hand-off SDC, netlist and SPEF timed at SS and FF and compared with the sign-off |
+| `make handoff-timing` | the hand-off SDC, netlist and SPEF timed at SS, TT and FF and compared with the sign-off |
+| `make clock-insertion` | the routed `core_clk` tree of each level walked at SS and FF with the sign-off's parasitics, slices against the top |
 | `make equiv-top` | equivalence of the routed top netlist with the RTL |
 | `make flat-timing` | flat timing of both levels at SS and FF in both modes, with the clock insertion delay of each level |
 | `make own-checks` | scan shift, four-state reset simulation, reset paths, SLVT share |
 | `make equiv-slice` | equivalence of the placed slice netlist with the RTL |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make doc-pictures` | the picture above, from the placed top |
+| `make doc-pictures` | the picture above, from the placed top, and the routed and clock tree pictures of the hand-off note |
 
 `build/` holds every result and is rebuilt by `make` from the committed files.
 
