@@ -169,9 +169,9 @@ The two mended scripts ran again on this run's build. ``make test-equiv-top`` re
 gate (an ``AOI211x1`` made an ``OAI211xp5``). ``make handoff handoff-timing`` wrote the hand-off SDC
 from the register nearest the mean, as the sign-off counts, and every worst setup and hold slack and
 every endpoint came within 1.9 ps of the sign-off's at SS, TT and FF, both modes and both levels.
-More DRC draws ran on the same layouts with ``--only drc --seed``: two on the slice and one on the top,
-with 0 violations. With the release run's draw they cover 56 of the slice's 144 windows and 243 of
-the top's, counted by their centres.
+More DRC draws ran on the same layouts with ``--only drc --seed 1`` and ``--seed 2`` on each level,
+with 0 violations. With the release run's draw they cover 56 of the slice's 144 windows and 306 of
+the top's 864, counted by their centres.
 
 Not run
 =======

@@ -107,7 +107,7 @@ What is not judged, or only estimated:
 * The way and payload macros have typical timing views only, read at every corner with a 10%
   derate, so paths through them are estimates.
 * DRC runs on the windows that the sign-off command draws. On the 1.1 layouts the release run and
-  more draws covered 243 of the top's windows and 56 of the slice's 144, with no violation (r12b,
+  more draws covered 306 of the top's 864 windows and 56 of the slice's 144, with no violation (r12b,
   r12e). The other windows are unchecked.
 * The kit has no LVS deck, so LVS traced metal to the cells' pins, and no transistor-level LVS was
   run. Static IR drop was analysed with ideal supplies at modelled bumps.
