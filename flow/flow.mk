@@ -199,3 +199,4 @@ test-check-stage: $(SLICE_BUILD)/5_3_place.odb
 	fi
 
 include flow/checks.mk
+include flow/powerup.mk
