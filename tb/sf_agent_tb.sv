@@ -461,7 +461,11 @@ module sf_agent_tb;
     end else begin
       ring_reset_edges = 0;
     end
-    if (!ring_judging && !ring_rst_n && ring_reset_edges >= 3) begin
+    // Power-on: the ring checker starts as if the pin had been low at two earlier edges
+    // and the node in reset at the previous one. That holds from the fourth edge with the
+    // pin low, since the node is in reset from the third, and its output after the
+    // second edge still comes from its random start.
+    if (!ring_judging && !ring_rst_n && ring_reset_edges >= 4) begin
       ring_judging = 1;
     end
     if (ring_judging) begin
