@@ -166,7 +166,7 @@ clean:
 # slice first, and the project's own checks run on the final databases. Every step runs, and the
 # last line counts them.
 SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final sf_agent-views sf_agent-signoff equiv-top test-equiv-top \
-	flat-timing clock-insertion test-clock-insertion own-checks sf_slice-check-floorplan sf_agent-check-floorplan check-macros handoff handoff-timing test-handoff-timing
+	flat-timing clock-insertion test-clock-insertion own-checks powerup-states-synth powerup-states-final sf_slice-check-floorplan sf_agent-check-floorplan check-macros handoff handoff-timing test-handoff-timing
 
 .PHONY: signoff
 signoff:
