@@ -97,11 +97,13 @@ fi
 endef
 
 # Bad inputs: chain 2 of the slice and chain 19 of the top each lose their flop at position 100 from the shift
-# path, and the ring node keeps its pending-response flag through reset.
+# path, the ring node keeps its pending-response flag through reset, and the reset synchronizers take a third
+# stage, so that every output is defined one edge later than the Resets section says.
 BAD_CASES = $(OWN_CHECKS_BUILD)/bad_cases
 BAD_SLICE_NETLIST = $(BAD_CASES)/sf_slice_skipped_flop.v
 BAD_TOP_NETLIST = $(BAD_CASES)/sf_agent_skipped_flop.v
 BAD_RTL = $(BAD_CASES)/rtl_ring_node_no_reset
+BAD_SYNC_RTL = $(BAD_CASES)/rtl_reset_sync_three_stages
 
 test-own-checks: $(SLICE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 	@mkdir -p $(BAD_CASES)
@@ -122,6 +124,13 @@ test-own-checks: $(SLICE_SCAN_NETLIST) $(TOP_SCAN_NETLIST)
 	@patch --quiet -p1 -d $(BAD_RTL) < tests/cases/reset_xcheck/ring_node_no_reset.patch
 	@$(call must_fail,reset-xcheck,$(BAD_CASES)/reset_xcheck.log,^FAIL: ring_out_valid unknown,\
 		$(call reset_xcheck,RTL without one reset,$(addprefix $(BAD_RTL)/,$(RESET_RTL)),$(BAD_CASES)/reset_xcheck))
+
+	@rm -rf $(BAD_SYNC_RTL)
+	@mkdir -p $(BAD_SYNC_RTL)
+	@cp -r rtl $(BAD_SYNC_RTL)/
+	@patch --quiet -p1 -d $(BAD_SYNC_RTL) < tests/cases/reset_xcheck/reset_sync_three_stages.patch
+	@$(call must_fail,reset-xcheck,$(BAD_CASES)/reset_xcheck_late.log,^FAIL: req0_ready unknown at 2.500 ns,\
+		$(call reset_xcheck,RTL with a late reset,$(addprefix $(BAD_SYNC_RTL)/,$(RESET_RTL)),$(BAD_CASES)/reset_xcheck_late))
 
 	@$(call must_fail,check-vt-share,$(BAD_CASES)/check_vt_share.log,^FAIL: sf_slice SLVT 2 of 4 cells,\
 		python3 scripts/check_vt_share.py --level sf_slice --limit-percent $(SLVT_LIMIT_PERCENT) tests/cases/vt_share/too_many_slvt.def)

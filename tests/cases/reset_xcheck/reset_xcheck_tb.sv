@@ -1,7 +1,9 @@
 // Four-state reset check of the agent: no control output is unknown once the resets have acted.
-// Every flop starts unknown and every input is known. Both resets are held together for 10 ring cycles (power-on
-// needs 8), then the agent idles, takes a little traffic, and goes through a core reset alone and a ring reset alone.
-// From the eighth ring cycle of the first reset on, every control output is checked at each falling core clock edge.
+// Every flop starts unknown and every input is known. Both reset pins are low from time 0 for 10 ring cycles
+// (power-on needs 8), then the agent idles, takes a little traffic, and goes through a core reset alone and a ring
+// reset alone. Each control output is checked at every falling core clock edge from the cycle in which the Resets
+// section defines it: the core outputs from the cycle after the second core edge, ring_out_valid from the cycle
+// after the third ring edge. Until the pins rise, each must also be 0.
 `timescale 1ns/1ps
 module reset_xcheck_tb;
 
@@ -16,8 +18,8 @@ module reset_xcheck_tb;
     always #5 ring_clk = ~ring_clk;
 
     // Inputs, all known from the start
-    logic core_rst_n = 1'b1;
-    logic ring_rst_n = 1'b1;
+    logic core_rst_n = 1'b0;
+    logic ring_rst_n = 1'b0;
     logic [1:0] req_valid = '0;
     logic [63:0] req_data [2] = '{default: '0};
     logic [1:0] cpl_ready = '1;
@@ -106,31 +108,40 @@ module reset_xcheck_tb;
     );
 
     // Unknown control outputs
-    bit checking = 1'b0;
+    // The edge counts change after the edge, so a check at the same instant sees the outputs of the edge before.
+    int core_edges = 0;
+    int ring_edges = 0;
+    bit power_on = 1'b1;
     int unknown_samples = 0;
     int completions = 0;
     int snoops = 0;
     int ring_messages = 0;
 
-    task automatic report_unknown(string name, logic value);
-        if ($isunknown(value)) begin
+    always @(posedge core_clk) core_edges <= core_edges + 1;
+    always @(posedge ring_clk) ring_edges <= ring_edges + 1;
+
+    task automatic check_output(string name, logic value);
+        if ($isunknown(value) || (power_on && value !== 1'b0)) begin
             if (unknown_samples < 20) begin
-                $display("FAIL: %s unknown at %0.3f ns", name, $realtime);
+                $display("FAIL: %s %s at %0.3f ns (core edge %0d, ring edge %0d)", name,
+                         $isunknown(value) ? "unknown" : "high in power-on reset", $realtime, core_edges, ring_edges);
             end
             unknown_samples++;
         end
     endtask
 
     always @(negedge core_clk) begin
-        if (checking) begin
+        if (core_edges >= 2) begin
             for (int channel = 0; channel < 2; channel++) begin
-                report_unknown($sformatf("req%0d_ready", channel), req_ready[channel]);
-                report_unknown($sformatf("cpl%0d_valid", channel), cpl_valid[channel]);
+                check_output($sformatf("req%0d_ready", channel), req_ready[channel]);
+                check_output($sformatf("cpl%0d_valid", channel), cpl_valid[channel]);
             end
             for (int peer = 0; peer < PEERS; peer++) begin
-                report_unknown($sformatf("snp%0d_valid", peer), snp_valid[peer]);
+                check_output($sformatf("snp%0d_valid", peer), snp_valid[peer]);
             end
-            report_unknown("ring_out_valid", ring_out_valid);
+        end
+        if (ring_edges >= 3) begin
+            check_output("ring_out_valid", ring_out_valid);
         end
     end
 
@@ -218,13 +229,9 @@ module reset_xcheck_tb;
     endtask
 
     initial begin
-        // Both resets together, with every flop unknown
-        #2.3;
-        core_rst_n = 1'b0;
-        ring_rst_n = 1'b0;
-        #80;
-        checking = 1'b1;
-        #20;
+        // Both resets together from time 0, with every flop unknown
+        #102.3;
+        power_on = 1'b0;
         core_rst_n = 1'b1;
         ring_rst_n = 1'b1;
 
