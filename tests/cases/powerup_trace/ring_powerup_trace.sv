@@ -13,10 +13,10 @@ module ring_powerup_trace;
 
   // Printed 0.5 ns after a ring edge and 0.2 ns after a core edge, once every register has been updated
   task automatic show_ring(string when);
-    $display("RING %-8s %7.3f ns  pin %b  first %b  second %b  reset_n %b  pending %b  ring_out_valid %b  | bench: edges low %0d  judging %0d  pin history %b%b  in reset %b  previous in reset %b",
+    $display("RING %-8s %7.3f ns  pin %b  first %b  second %b  reset_n %b  waiting %b  outstanding %b  pending %b  ring_out_valid %b  | bench: edges low %0d  judging %0d  pin history %b%b  in reset %b  previous in reset %b",
              when, $realtime, bench.ring_rst_n, bench.dut.u_reset_control.u_ring_reset_sync.first_stage,
              bench.dut.u_reset_control.u_ring_reset_sync.second_stage, bench.dut.ring_reset_n,
-             bench.dut.u_ring_node.response_pending, bench.dut.ring_out_valid, bench.ring_reset_edges,
+             bench.dut.u_ring_node.waiting, bench.dut.u_ring_node.outstanding, bench.dut.u_ring_node.response_pending, bench.dut.ring_out_valid, bench.ring_reset_edges,
              bench.ring_judging, bench.ring.pin_low_history[0], bench.ring.pin_low_history[1], bench.ring.in_reset,
              bench.ring.in_reset_previous);
   endtask
