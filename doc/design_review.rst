@@ -276,6 +276,37 @@ why the case no longer fails.
        stage
 
 
+Findings in sign-off
+====================
+
+One fault was found by the sign-off's gate-level runs from random power-up
+states. It was worked through with a trace of the first edges before anything
+was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - Power-up with the ring synchronizer and the node's waiting flag starting
+       at 1. The node sets ``response_pending`` at ring edge 1 and
+       ``ring_out_valid`` at edge 2, and its reset clears both at edge 3. The
+       testbench judged the output of edge 2 as if the node had been in reset
+       there, and failed the top's final netlist from random states 1 and 3
+       (r12).
+     - minor (testbench)
+     - The testbench judges the ring output from the fourth edge with the pin
+       low, the first one that the interface defines at power-up. The interface
+       now states the first defined cycle of every output at power-up. The RTL
+       is unchanged.
+     - ``make powerup-states`` (every run from random power-up states),
+       ``make reset-xcheck`` from the exact edges, r13
+
 Model counterexamples
 =====================
 

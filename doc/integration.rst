@@ -292,6 +292,13 @@ because only that clears the peer credit counts. The effects of each reset and
 the window in which the ports stop are given in the Snoop-filter agent
 interface, section Resets.
 
+At power-up the outputs hold arbitrary values until the resets act. Counting the
+first edge of each clock at which its pin is sampled low as edge 1,
+``reqC_ready``, ``cplC_valid`` and ``snpP_valid`` are low from the cycle that
+ends at core edge 3, and ``ring_out_valid`` from the cycle that ends at ring
+edge 4. The next ring node and the fabric must ignore these outputs before then.
+Release 1.0 behaves the same way.
+
 In the ``func`` mode each pin reaches only the first stage of its synchronizer
 (``make reset-paths``, r10c), and the constraints bound that wire to 1.25 ns
 inside the block. In the ``shift`` mode the pins reach the logic directly, and

@@ -688,6 +688,31 @@ count to 0, and clears both handshake toggles. As after every core reset, each
 peer port then sends its FLUSH, and ingress opens only once every peer has
 answered it.
 
+At power-up the registers start with arbitrary values, and each pin is low from
+the start. The first rising edge of a clock at which its pin is sampled low
+counts as the first edge after the fall, so each domain is in reset from its own
+third edge. Each output is defined from the cycle below, and a receiver must
+ignore it before that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Output
+     - Defined (low) at power-up from
+   * - ``reqC_ready``, ``cplC_valid``, ``snpP_valid``
+     - the cycle that ends at the third ``core_clk`` edge
+   * - ``ring_out_valid``
+     - the cycle that ends at the fourth ``ring_clk`` edge
+
+The ring output is defined one cycle later than the core outputs because it is
+a register that the reset clears at the third edge, while the core outputs are
+gated by the reset itself. For example, when the ring synchronizer starts
+released and the node starts with a response pending, ``ring_out_valid`` is high
+in the cycle after the second edge. Because power-on holds both pins low for at
+least 8 ring cycles with both clocks running, every output is defined well before
+the pins rise.
+
 
 Test ports
 ==========

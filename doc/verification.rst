@@ -297,20 +297,64 @@ The full sign-off repeats the same runs on the synthesized and on the final
 netlists, from random and all-ones starting states, so the testbench judges no
 output before reset has acted.
 
-Random starting states found one weakness (r12). ``ring_out_valid`` is a plain
-register that the synchronized ring reset clears, and it is not ANDed with that
-reset as the core's valid and ready outputs are. From a state in which the
-synchronizer's first stage starts released, the register is cleared one ring
-edge later than the testbench expects, and it can still be high at the first
-ring edge that the testbench judges with the reset pin low. The final netlist of
-release 1.1 fails this way from random states 1 and 3, which the sign-off draws.
-The same check fails from states 31 and 34 of 80 on the RTL, 11, 46 and 65 of 80
-on the synthesized top, and 61 and 75 of 80 on the final netlist of release 1.0,
-so the fault is in the RTL, and a netlist only changes which states show it. A
-copy of the RTL with the register ANDed with the synchronized reset passed all
-80 states. That change is not in the design yet, and ``signoff/pending`` lists
-the failing items.
+Random starting states found one testbench fault (r12, settled in r13). The
+top's final netlist failed every run from random states 1 and 3 with
+``ring: output ... while the ring node is in reset`` at the third ring edge
+after power-up, and the RTL failed the same way from other states. A trace of
+the first ring edges (``make ring-powerup-trace``, r13) showed the cause. The
+ring checker starts with a history in which the reset pin was already low at two
+earlier edges and the node in reset at the edge before the first one it judges,
+and it judged from the third edge with the pin low. It therefore judged the
+output of the second edge, which the Resets section does not define at
+power-up. In the failing states the synchronizer starts released and the node
+starts waiting for an acknowledge, so ``response_pending`` is set at edge 1 and
+``ring_out_valid`` at edge 2, and the reset clears both at edge 3, as the
+interface states. The checker now judges from the fourth edge with the pin low,
+where its starting history holds, and every later edge is judged as before. The
+RTL did not change. A copy of the RTL in which ``ring_out_valid`` was ANDed with
+the synchronized reset also passed, but it would drop a message sampled at the
+second edge after a fall in operation, which the Resets section passes on.
 
+Power-up
+--------
+
+At power-up every register starts at an arbitrary value, and the outputs are
+defined only once the resets have acted. The table gives, for each output that
+the Resets section defines in reset, the first cycle that the interface defines
+and the first that the testbench judges. Edges are counted from the first edge
+of each clock at which its pin is sampled low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 24 24
+
+   * - Output
+     - How the reset reaches it
+     - Defined from the cycle that ends at
+     - First judged at
+   * - ``reqC_ready``, ``cplC_valid``, ``snpP_valid``
+     - ANDed with the second synchronizer stage, which holds the pin's value of
+       edge 1 from edge 2 on
+     - core edge 3
+     - core edge 5
+   * - ``ring_out_valid``
+     - a register that the second stage clears at edge 3
+     - ring edge 4
+     - ring edge 4
+
+The trace of r13 shows each of them: the core outputs can be high after edge 1
+and are low after edge 2, and ``ring_out_valid`` can be high after edge 2 and is
+low after edge 3. The data outputs are not judged while their valid is low.
+
+``make powerup-states`` runs every bench run of the sign-off configuration from
+48 random power-up states, and the ``latency`` run from 160, on the RTL in CI.
+``make powerup-states-synth`` and ``powerup-states-final`` run the netlists from
+8 and 160 states in the whole rebuild. The r12 fault showed from about 2 states
+in 80, so 160 states miss it with a probability of about 2%. The simulator
+numbers its random states differently from the sign-off's simulator, so the r12
+bench failed there from states 77 and 120 of 160 (r13), where the sign-off's
+simulator had shown states 31 and 34. ``make test-powerup-states`` runs the
+target on the r12 bench and must see it fail.
 
 Scan and reset simulations
 ==========================
@@ -322,10 +366,20 @@ clocks at 10 ns, and shifts a pattern through each of the 24 chains. It checks
 that every chain has the length given by scan insertion and delivers the pattern
 at ``scan_out``, inverted where the chain inverts.
 
-The four-state reset simulation starts both levels with every flop unknown,
-applies the resets (both together, then each alone), and checks that no control
-output is unknown afterwards: ``reqC_ready``, ``cplC_valid``, ``snpP_valid`` and
-``ring_out_valid`` at the top, ``lk_ready`` and ``res_valid`` at the slice.
+The four-state reset simulation starts the top with every flop unknown and both
+reset pins low from time 0. It then releases them, runs some traffic, and
+applies each reset alone. It checks ``reqC_ready``, ``cplC_valid``,
+``snpP_valid`` and ``ring_out_valid`` from the cycle in which the table above
+defines each, and requires them to be low until the pins rise and known after
+that.
+
+Up to r12 this check started 8 ring cycles after the pins fell. It passed at
+r12 because the design was right: the output that the testbench judged came
+before the edge from which the interface defines it, and a four-state run shows
+it unknown there. The check now starts at the exact edges, so a design whose
+outputs become defined later than the interface says fails it. A copy of the
+RTL with a third synchronizer stage is its bad input in
+``make test-own-checks``.
 
 
 Reset paths

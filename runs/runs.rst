@@ -85,4 +85,10 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
           of r12)
    r12e   (layouts  DRC, more draws, both      not run     not run    not run     not run     0 in all  13,638,      r12
           of r12)   levels                                                                              83,812
+   r13a   862e3a4   RTL bench from random      not run     not run    not run     not run     not run   not run      r13
+                    power-up states, r12
+                    bench: failed (2 of 688)
+   r13b   6aa224a   RTL bench from random      not run     not run    not run     not run     not run   not run      r13
+                    power-up states, fixed
+                    bench: passed (688)
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
