@@ -447,3 +447,9 @@ each level's whole sign-off run with the release bars gave SIGNOFF PASS: bench,
 coverage, mutants and gate-level simulation included, and the design's own
 faults (the withdrawn shape in the way wrapper, the one-cycle bypass removed,
 the FLUSH after a core reset removed), each of which the run caught.
+
+In the release run of release 1.1 (r14), at commit aa64811 with the bench
+corrected at power-up, both levels again gave SIGNOFF PASS with the release
+bars, the top's gate-level simulation passed all 24 items, and both netlists
+passed every bench run from random power-up states (248 runs each). The RTL runs
+from random power-up states pass in CI (688 runs, r13b).

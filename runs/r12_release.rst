@@ -52,6 +52,12 @@ Steps
 Gate-level simulation from random states
 ========================================
 
+*Added after r13:* the diagnosis below was wrong. A trace of the first ring edges showed that the
+node is in reset from the third edge, as the interface states, and that the testbench judged the
+output of the second edge, which the interface does not define at power-up. The fault was in the
+testbench, and the ANDed copy below would have dropped a message that the interface passes on
+(``runs/r13_powerup.rst``).
+
 The top's ``gatesim`` check failed 12 of its 24 items: every test on the final netlist from random
 starting states 1 and 3, each with the same first error::
 

@@ -91,4 +91,15 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
    r13b   6aa224a   RTL bench from random      not run     not run    not run     not run     not run   not run      r13
                     power-up states, fixed
                     bench: passed (688)
+   r14a   aa64811   sf_slice, release run,     +185.7      0          +7.4 FF     0           0         13,638       r14
+                    SIGNOFF PASS (--release)
+   r14b   aa64811   sf_agent, release run,     +87.4       0          +11.8 FF    0           0         83,812       r14
+                    SIGNOFF PASS (--release)
+   r14c   aa64811   flat, insertion, own       +75.0       0          +11.9 FF                                       r14
+                    checks, power-up runs of
+                    both netlists and
+                    hand-off in the release
+                    run (20 of 20 steps)
+   r14d   (build    Vt share of the final      not run     not run    not run     not run     not run   13,638,      r14
+          of r14)   DEFs                                                                                83,812
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
