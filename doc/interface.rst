@@ -459,7 +459,7 @@ listed read as 0 and ignore writes. Every register not in the map is unmapped.
    =======  ==========================  ======  ================
    Address  Name                        Access  Reset value
    =======  ==========================  ======  ================
-   0x00     ID                          RO      0x5F0A_0008
+   0x00     ID                          RO      0x5F0A_0108
    0x01     CONTROL                     RW      0x0000_0001
    0x02     STATUS                      RO      live
    0x03     ERROR_STATUS                RW1C    0x0000_0000
@@ -474,8 +474,10 @@ listed read as 0 and ignore writes. Every register not in the map is unmapped.
    0x0E     COUNT_BACK_INVALIDATIONS    RO      0x0000_0000
    =======  ==========================  ======  ================
 
-ID is 0x5F0A_0000 with ``WAYS`` in its low bits, so it reads 0x5F0A_0008 at
-8 ways.
+ID is 0x5F0A_0000 with ``WAYS`` in bits [7:0] and the revision in bits [11:8].
+The revision is 1 from release 1.2 and was 0 in releases 1.0 and 1.1, so ID
+reads 0x5F0A_0108 at 8 ways (0x5F0A_0008 before release 1.2). Software tells
+the releases apart by the revision alone.
 
 .. table:: CONTROL
 
@@ -484,7 +486,15 @@ ID is 0x5F0A_0000 with ``WAYS`` in its low bits, so it reads 0x5F0A_0008 at
    ======  ================  =====  ==================================================
    [0]     ingress enable    1      0 holds ``req0_ready`` and ``req1_ready`` low,
                                     and requests already taken go on
+   [1]     counters hold     0      while 1, no counter changes
+   [2]     counters clear    0      a write with this bit 1 sets every counter to 0;
+                                    the bit always reads 0
    ======  ================  =====  ==================================================
+
+Bits 1 and 2 exist from release 1.2. In releases 1.0 and 1.1 they read 0 and
+ignore writes. Every write to CONTROL writes bits 0 and 1, so software that sets
+the hold or the clear writes bit 0 with its current value. Section Counters
+gives the exact effect of bits 1 and 2.
 
 .. table:: STATUS
 
@@ -573,8 +583,40 @@ The counters are 32 bits wide, wrap, and are cleared by a core reset. A counter
 includes an event two core edges after the start of the cycle in which the event
 is signalled. For example, a request transferred at edge *e* (valid and ready
 high in the cycle that ends at *e*) is counted from edge *e*\ +1, and so is a
-snoop that the peer samples at edge *e*. COUNT_HITS and COUNT_MISSES together
-equal COUNT_REQUESTS once the agent is idle.
+snoop that the peer samples at edge *e*. We say that the event of the cycle
+ending at *e* is registered at *e* and counted at *e*\ +1.
+
+From release 1.2, software can hold the counters, to read a consistent set of
+values, and clear them without a core reset. A write to CONTROL is performed at
+one core edge *p*. That edge lies after the ring edge that samples the request
+on ``ring_in`` and before the ring edge that places the response on
+``ring_out``. The rules are stated at that edge:
+
+* A write with bit 2 set, performed at *p*, makes every counter read 0 after
+  edge *p*. The events of the cycles ending at *p* and later are counted, and
+  those of the cycles ending at *p*\ -1 and earlier are lost.
+* A write that sets bit 1 at *p*, and a later write that clears it at *q*, keep
+  every counter at its value after edge *p* until edge *q*. The events of the
+  cycles ending at *p* to *q*\ -1 are not counted, and the event of the cycle
+  ending at *q* is counted at *q*\ +1.
+* A write with bits 1 and 2 both set clears every counter at *p* and holds it at
+  0 until the hold is released.
+* A core reset clears bit 1 and every counter, as before. A ring reset alone
+  changes neither. A write that meets a core reset is answered with the error
+  bit and is not performed, so it neither holds nor clears.
+* Bit 1 stops the counters alone. Requests, snoops, the error status and the
+  error log go on as before.
+
+For example, with one request transferred in each of the cycles ending at
+edges *p*\ -1, *p* and *p*\ +1, a clear performed at *p* leaves COUNT_REQUESTS
+at 2 after edge *p*\ +2. A hold set at *p* with the same requests leaves the
+count at its value after edge *p*, which includes the request of the cycle
+ending at *p*\ -1.
+
+COUNT_HITS and COUNT_MISSES together equal COUNT_REQUESTS once the agent is
+idle, provided that the last core reset or clear was performed while the agent
+was idle and that the counters were never held while a request was between its
+transfer and its result since then.
 
 
 Resets
