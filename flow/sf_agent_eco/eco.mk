@@ -3,7 +3,7 @@
 # Patched copy of the sources
 # rtl/ and tb/ stay as release 1.1 signed them off, and the patches in eco/ are applied to a copy.
 ECO_SOURCE := $(BUILD)/eco
-ECO_PATCHES := eco/counter_controls_rtl.patch
+ECO_PATCHES := eco/counter_controls_rtl.patch eco/counter_controls_tb.patch
 ECO_BUILD := $(BUILD)/sf_agent_eco
 ECO_TOP_RTL := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
 ECO_BENCH := $(addprefix $(ECO_SOURCE)/,$(shell cat tb/bench.f))
