@@ -307,6 +307,73 @@ was changed.
      - ``make powerup-states`` (every run from random power-up states),
        ``make reset-xcheck`` from the exact edges, r13
 
+Release 1.2 review
+==================
+
+The plan for release 1.2, the counter controls by a functional ECO on the
+signed-off 1.1 top, was reviewed in the same way before the patch and the ECO
+script were written. The reviewer had the requirements, the plan's section on
+release 1.2 and the 1.1 design. The plan was fixed as below, and the interface's
+section Counters gives the resulting rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan asked for DRC of every window of both layouts. The sign-off's
+       draw weights each window by its signal wiring, so the four windows inside
+       the monitor keep-out, which hold none, come up in about 1 to 3% of draws,
+       and the extra draws of 1.1 found fewer new windows each time (top 173, 73,
+       61). Full cover would take on the order of a hundred top draws.
+     - minor
+     - Every window in which the ECO added, removed or rerouted anything is
+       drawn at least once, by further seeds outside ``make signoff``. The other
+       windows stay listed as unchecked.
+     - ``make eco-drc-windows`` and ``make eco-drc-draws``, the ECO's run record
+   * - E2
+     - The top's worst setup path in 1.1 runs from ``u_registers.hit_event[0]``
+       to ``u_registers.counter[127]`` (bit 31 of COUNT_MISSES) at +87.4 ps.
+       Copying the counters' logic from a fresh synthesis into free sites would
+       put a hold multiplexer, a clear gate and a detour on that path, about 50
+       to 70 ps at SS.
+     - serious
+     - The 1.1 adders stay. The clear joins the counters' synchronous-reset
+       pins, computed off the path, and the hold gates the registered event bits
+       ahead of the adders.
+     - the ECO stage's report of that path before and after, sign-off of
+       ``sf_agent_eco``
+   * - E3
+     - With a frozen keep list of ports, pins, pin order, outline and placement,
+       nothing reports the added register, and an exception that matches no
+       change fails the frozen check.
+     - minor
+     - The frozen table also keeps the clock tree, so the register shows as an
+       added sink that its exception names. It hangs on the nearest ungated leaf
+       buffer, not on the clock port's net.
+     - ``frozen`` of ``sf_agent_eco``
+   * - E4
+     - The first rules ignored the counters' event registers. A clear performed
+       at edge *p* with a request transferred in the cycle ending at *p* reads 1
+       afterwards, against a rule that said that request is not counted, and the
+       same write with the hold set reads 0.
+     - serious
+     - The rules are stated at the counters' update edge. ``result_event`` is
+       left alone, since it also feeds the error status and log, and the rule
+       that hits and misses add up to the requests is qualified.
+     - ``make counter-edges`` (events one cycle before and after the performing
+       edge), the ``registers`` run
+
+The reviewer also found sound the ID value, the one-cycle clear per access, the
+reset and power-up behaviour of the hold bit, a ring reset in mid-access, the
+crossing structure, the room for new cells in the spine, the power margin and
+the scan stitching of one ``core_clk`` register.
+
 Model counterexamples
 =====================
 

@@ -375,6 +375,45 @@ is read in the ``ring_clk`` domain and timed like the other ring inputs (4 ns
 outside), and it must not change while ``ring_rst_n`` is high.
 
 
+Registers of release 1.2
+========================
+
+Release 1.2 changes the register block alone. Its ports, pins, floorplan, clock
+tree and power grid are those of release 1.1, so a chip that integrates 1.1
+takes the 1.2 views in their place without other changes.
+
+.. table:: Register changes of release 1.2
+
+   ========  ========  ==============================================================
+   Register  Bits      Change
+   ========  ========  ==============================================================
+   ID        [11:8]    revision, 1 from release 1.2 (0 before), so ID reads
+                       0x5F0A_0108 at 8 ways
+   CONTROL   [1]       counters hold, read and write, 0 after a core reset
+   CONTROL   [2]       counters clear, write only, reads 0
+   ========  ========  ==============================================================
+
+Software finds the revision in ID[11:8] and uses bits 1 and 2 only when it is 1
+or more. On release 1.0 and 1.1 the two bits read 0 and ignore writes, so a
+driver that writes them there gets free-running counters and no clear.
+
+A write to CONTROL always writes bit 0, the ingress enable, too. Software reads
+CONTROL first and writes the value back with the bits it wants:
+
+* To read a consistent set, write bit 1 to 1, read the seven counters, and write
+  bit 1 to 0. Events in between are not counted, so the held window should be
+  short.
+* To restart the counters, write bit 2 to 1. The counters read 0 right after the
+  write's response, and count every event from the write on.
+* To restart them and keep them at 0 until later, write bits 1 and 2 together,
+  then clear bit 1 to start counting.
+
+The interface's section Counters gives the exact edges. A ring reset alone keeps
+the hold bit and the counters, and a core reset clears both. The sum rule of the
+counters (hits and misses add up to the requests once idle) holds after a clear
+or a reset taken while the agent was idle, and only while no hold met traffic.
+
+
 Estimates and what was not checked
 ==================================
 

@@ -491,6 +491,11 @@ the releases apart by the revision alone.
                                     the bit always reads 0
    ======  ================  =====  ==================================================
 
+A write of 0 to bit 0, performed at core edge *p* (section Counters), holds
+``req0_ready`` and ``req1_ready`` low from edge *p*\ +1, so the last request that
+it lets through is transferred in the cycle ending at *p*\ +1. A write of 1 lets
+them rise from edge *p*\ +1.
+
 Bits 1 and 2 exist from release 1.2. In releases 1.0 and 1.1 they read 0 and
 ignore writes. Every write to CONTROL writes bits 0 and 1, so software that sets
 the hold or the clear writes bit 0 with its current value. Section Counters

@@ -404,8 +404,10 @@ Ingress and dispatch
 --------------------
 
 Each channel has a head register and a skid register. ``reqC_ready`` is a
-register meaning "skid empty", ANDed with the ingress-open flag, CONTROL bit 0
-and the synchronized core reset (section Clocks, resets and test). Ingress opens
+register that loads "skid empty" ANDed with the ingress-open flag and CONTROL
+bit 0, and its output is ANDed with the synchronized core reset (section Clocks,
+resets and test). A write of CONTROL bit 0 performed at edge *p* therefore
+reaches ``reqC_ready`` at edge *p*\ +1. Ingress opens
 after a reset once all four ``lk_ready`` are high, every peer port has sent its
 FLUSH and every peer's outstanding count is zero.
 
@@ -540,6 +542,17 @@ field unchanged. INJECT sends a one-cycle ``inj_valid`` to the chosen slice, and
 write to INJECT while armed is answered with an error. Counters update two edges
 after their event. The register map and the counters' events are in the
 Snoop-filter agent interface, section Registers.
+
+From release 1.2, CONTROL bit 1 holds the counters and bit 2 clears them, and
+ID carries the revision in bits [11:8]. The hold is one register in the core
+domain, loaded by a performed write to CONTROL and cleared by a core reset. It
+gates the seven counters' registered event bits (requests, snoops,
+back-invalidations and the result bit) where they enter the adders, so an event
+registered while it is set adds nothing. ``result_event`` itself is not gated,
+because the error status and the error log also read it. A write with bit 2 set
+asserts the counters' synchronous reset at the edge that performs the write.
+The section Release 1.2 below describes how the change was made on the routed
+1.1 top.
 
 
 Model checking
@@ -1087,6 +1100,49 @@ bumps to the slice power pins. The sign-off analysis runs at the typical corner
 ``fakeram_256x64`` and 0.9 mW to each ``fakeregfile_32x46`` on top of the
 macro's own power in the workload. A payload register file then draws about
 5.3 mW, so each is a local hot spot in the spine (r06).
+
+
+Release 1.2
+===========
+
+Release 1.1 is signed off, and its RTL, testbench, constraints and layout
+scripts stay as they are, so ``make`` still rebuilds its databases. Release 1.2
+adds the counter controls as a functional ECO on the routed 1.1 top. The RTL and
+testbench change is a patch in ``eco/``, applied to a copy under
+``build/eco/``, and the ECO is a stage on the 1.1 top's final database.
+
+The edits are planned from the routed 1.1 netlist, by structure
+(``scripts/eco_counter_controls.py``), and written as Tcl for the stage
+(``flow/sf_agent_eco/counter_eco.tcl``):
+
+* The hold register ``u_registers.counters_hold``, with three gates that load it
+  from a performed write to CONTROL and clear it in a core reset. It hangs on
+  the ungated ``core_clk`` leaf net nearest to where it lands, and is stitched
+  into the nearest core scan chain after the ingress enable register.
+* The hold gates. Every net that carries registered events into logic that
+  feeds only the counters gets a gate: an AND with the inverted hold where the
+  net is 0 with no event, an OR with the hold where it is 1. Nets that only
+  qualify a result (hit, corrected and uncorrectable bits) need none, since the
+  result bit that they meet is gated.
+* The clear. The counters' synchronous-reset pins on the core reset's tree (231
+  pins, 176 active low and 55 active high) move to two new nets, which carry the
+  reset and the decoded clear together. The 1.1 adders stay, so the worst 1.1
+  path, from ``hit_event[0]`` to bit 31 of COUNT_MISSES, keeps its gates.
+* The read data. CONTROL bit 1 and ID bit 8 are ORed into the next state of the
+  response registers ``done_data[1]`` and ``done_data[8]``.
+
+The stage removes the filler cells, adds the cells at the mean place of what
+they drive, and legalizes them into free sites with every 1.1 cell locked.
+Repair then runs with every 1.1 cell and every unchanged net held, so that it
+can buffer and size only what the edits touched. The changed nets lose their
+wires and are routed again, incrementally, before the fillers go back. The
+slices are not touched. The ECO netlist is proved equal to the patched RTL's own
+synthesis.
+
+The ECO's sign-off configuration ``signoff/sf_agent_eco.toml`` holds the same
+limits as the top and a frozen table against the 1.1 top's final DEF: ports,
+pins and their order, outline, placement and clock tree are kept, with the hold
+register as the one listed exception. Its goals bound the ECO's size.
 
 
 Budgets

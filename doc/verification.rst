@@ -356,6 +356,82 @@ bench failed there from states 77 and 120 of 160 (r13), where the sign-off's
 simulator had shown states 31 and 34. ``make test-powerup-states`` runs the
 target on the r12 bench and must see it fail.
 
+Counter controls
+----------------
+
+Release 1.2 adds the counter hold and clear of CONTROL and the revision field of
+ID (interface, section Counters). The testbench change is a patch in ``eco/``,
+like the RTL's, and the sign-off runs it on the patched copy as
+``sf_agent_eco``. No run was added, since the sign-off allows twelve: the new
+cases run at the end of the ``registers`` run.
+
+The reference model keeps CONTROL bits 0 and 1, reads 0 in bit 2, zeroes every
+counter on a clear and keeps them while the hold is set. Lookups retire into
+the model long after their events, so its counts are exact only for a hold,
+release or clear written with nothing in flight. A write in traffic leaves the
+counts unknown until the next quiet clear or core reset, and those cases check
+bounds instead. The bench records the port events at every core edge and, for
+each register access, the window of core edges in which it was performed:
+after the ring edge that samples the request and before the ring edge that
+places the response.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Check
+   * - CONTROL read back and ID
+     - ID reads 0x5F0A_0108. CONTROL reads back bits 0 and 1 as written and 0 in
+       bit 2. Bit 0 still holds ready low with the hold set, and a request taken
+       during a hold is not counted.
+   * - Core reset during a hold
+     - The hold bit and the counters are cleared, and the FLUSH of every peer is
+       counted after the reset.
+   * - Write that meets a core reset
+     - A write of hold and clear sent during the reset is answered with the error
+       bit and not performed afterwards: CONTROL reads 1 and COUNT_SNOOPS reads
+       the eight FLUSHes.
+   * - Ring reset alone during a hold
+     - The hold bit and the counters are unchanged, and the hold still stops
+       counting.
+   * - Clear with traffic stopped
+     - Exact counts of a known burst: 17 requests, 4 hits, 13 misses, 5 snoops and
+       1 back-invalidation.
+   * - Exact edges from the ports
+     - One request per cycle flows on channel 0, and each write also drops
+       CONTROL bit 0, so the last transfer marks the performing edge up to a
+       fixed offset. Hold, release and clear must all give the same offset.
+   * - Hold in traffic
+     - Three reads of all seven counters agree, the held values lie within the
+       bounds that the port events of the write's window give, and counting
+       resumes after the release.
+   * - Clear in traffic
+     - Requests, snoops, and hits plus misses lie within the bounds of the write's
+       and the read's windows.
+   * - Hold and clear in traffic
+     - Every counter reads 0 twice under traffic, and counting resumes after the
+       release.
+
+The sum rule of the counters is checked only where the interface says that it
+holds. The bounded checks in traffic catch gross faults only. A fault that moves
+a rule by one edge is caught by the exact-edge case, and one that moves hold
+and clear together against bit 0 only by the unit bench below.
+
+``make counter-edges`` runs a unit bench of the register block
+(``tests/cases/counter_edges/``) on the patched RTL. It finds the performing edge
+*p* from the block's acknowledge toggle, puts 1, 2 and 4 snoops in the cycles
+ending at *p*-1, *p* and *p*\ +1, and checks all seven counters exactly for a
+clear at *p*, a hold set at *p*, a release at *q* and hold and clear together
+(review finding E4). ``make test-counter-edges`` runs it on RTL whose clear also
+drops the event of its own edge and must see it fail. Both run in CI.
+
+Faults tried on copies of the patched RTL, each caught by the ``registers`` run
+or the unit bench: clear ignored, hold ignored, hold one cycle late, bit 2 read
+back as written, revision 0, a clear that also drops the event of its edge, a
+clear one edge late, a hold not cleared by a core reset, COUNT_SNOOPS not
+cleared, back-invalidations not held, and a write performed after a core reset.
+
 Scan and reset simulations
 ==========================
 
