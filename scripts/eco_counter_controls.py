@@ -162,7 +162,8 @@ def main():
     if len(events) != 28:
         fail(f"{len(events)} event registers found, not 28")
 
-    # Registers reached from a net through logic, scan inputs left out
+    # Registers reached from a net through logic. A scan input counts as a load of its own, so that a
+    # net on a chain never counts as feeding the counters alone and its chain never passes a hold gate.
     reach_memo = {}
 
     def reach(net):
@@ -173,8 +174,7 @@ def main():
         for name, pin in netlist.loads[net]:
             cell = cells[name][0]
             if is_register(cell):
-                if pin != "SI":
-                    found.add(name)
+                found.add(name if pin != "SI" else f"{name}/SI")
             else:
                 output = netlist.output_net(name)
                 if output:
