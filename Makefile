@@ -161,12 +161,13 @@ test-checks:
 clean:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD)
 
-# Whole rebuild and sign-off
-# Both levels go from the committed files to GDS, then the sign-off command judges each level, the
-# slice first, and the project's own checks run on the final databases. Every step runs, and the
-# last line counts them.
-SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final sf_agent-views sf_agent-signoff equiv-top test-equiv-top \
-	flat-timing clock-insertion test-clock-insertion own-checks powerup-states-synth powerup-states-final sf_slice-check-floorplan sf_agent-check-floorplan check-macros handoff handoff-timing test-handoff-timing
+# Whole rebuild and sign-off of release 1.2
+# Both levels of release 1.1 go from the committed files to GDS, the 1.1 top's final DEF must be the
+# signed-off one, and the counter-control ECO is applied to it. The sign-off command then judges the
+# slice and the ECO top, and the project's own checks run on the final databases. Every step runs,
+# and the last line counts them. make sf_agent-signoff still signs off the 1.1 top.
+SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final $(SIGNOFF_ECO_STEPS) \
+	scan-shift-slice sf_slice-check-floorplan check-macros test-clock-insertion test-handoff-timing
 
 .PHONY: signoff
 signoff:

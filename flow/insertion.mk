@@ -7,13 +7,13 @@ INSERTION_REPORTS := $(foreach level,sf_slice sf_agent,$(foreach corner,$(INSERT
 .PHONY: clock-insertion test-clock-insertion
 
 # Each session reads the layout, parasitics and libraries of the level's last sign-off run.
-# Arguments: level, corner.
-clock_insertion = mkdir -p $(@D) && LEVEL=$(1) CORNER=$(2) SIGNOFF_DIR=$(BUILD)/signoff/$(1) \
+# Arguments: level, corner, and the sign-off run's name where it is not the level's.
+clock_insertion = mkdir -p $(@D) && LEVEL=$(1) CORNER=$(2) SIGNOFF_DIR=$(BUILD)/signoff/$(or $(3),$(1)) \
 	SDC_FILE=constraints/$(1).func.sdc REPORT_FILE=$@ $(OPENROAD) -no_splash -no_init -exit -threads $(THREADS) \
 	flow/clock_insertion.tcl > $(@:.txt=.log) 2>&1 || { rm -f $@; tail -n 20 $(@:.txt=.log); exit 1; }
 
-insertion_inputs = $(BUILD)/signoff/$(1)/layout/final.odb $(BUILD)/signoff/$(1)/parasitics/$(2).spef \
-	$(BUILD)/signoff/$(1)/timing/func/$(2)/sta.tcl constraints/$(1).func.sdc flow/clock_insertion.tcl
+insertion_inputs = $(addprefix $(BUILD)/signoff/$(or $(3),$(1))/,layout/final.odb parasitics/$(2).spef timing/func/$(2)/sta.tcl) \
+	constraints/$(1).func.sdc flow/clock_insertion.tcl
 
 define insertion_report
 $(INSERTION)/$(1).$(2).txt: $(call insertion_inputs,$(1),$(2))

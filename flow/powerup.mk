@@ -17,11 +17,14 @@ POWERUP_NETLIST_MODELS = $(KIT_CELL_MODELS) rtl/models/fakeram_256x64.sv rtl/mod
 
 .PHONY: powerup-states powerup-states-synth powerup-states-final test-powerup-states ring-powerup-trace
 
+# Design whose bench runs are run, which the ECO's targets set to its own
+POWERUP_DESIGN ?= designs/sf_agent.json
+
 # Arguments: label, sources, work folder, states of every run, states of the latency run.
 define powerup_states
 mkdir -p $(3) && printf '%s\n' $(2) > $(3)/sources.f && \
 { $(call verilate_bench,sf_agent_tb,$(3)/sources.f,$(3)/obj,$(3)/build.log) && \
-python3 scripts/powerup_states.py --bench $(3)/obj/bench --design designs/sf_agent.json \
+python3 scripts/powerup_states.py --bench $(3)/obj/bench --design $(POWERUP_DESIGN) \
 	--state-args '$(RANDOM_STATE_ARGS)' --states $(4) --more-states $(5) --jobs $(POWERUP_JOBS) \
 	--timeout-s $(POWERUP_TIMEOUT_SECONDS) --out $(3)/runs; } \
 	&& echo "PASS: every bench run from random power-up states, $(1)" \

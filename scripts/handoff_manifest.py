@@ -11,26 +11,28 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 
 
-def expected_files(level, build):
-    """(file name, stage, make target, database, build file that it copies or None) of each hand-off file of a level."""
-    level_build = f"{build}/{level}"
+def expected_files(level, build, layout, target):
+    """(file name, stage, make target, database, build file that it copies or None) of each hand-off file of a level.
+
+    The level's layout is the name of its build folder and of its make targets' prefix."""
+    level_build = f"{build}/{layout}"
     database = f"{level_build}/8_final.odb"
     files = [
-        (f"{level}.gds", "GDS merge, flow/merge_gds.py", f"{level}-final", f"{level_build}/final.def",
+        (f"{level}.gds", "GDS merge, flow/merge_gds.py", f"{layout}-final", f"{level_build}/final.def",
          f"{level_build}/final.gds"),
-        (f"{level}.lef", f"abstract, flow/{level}/abstract.tcl", f"{level}-views", database,
+        (f"{level}.lef", f"abstract, flow/{level}/abstract.tcl", f"{layout}-views", database,
          f"{level_build}/views/{level}.lef"),
     ]
     for corner in CORNERS:
-        files.append((f"{level}_{corner}.lib", f"timing view at {corner}, flow/{level}/timing_view.tcl", f"{level}-views",
+        files.append((f"{level}_{corner}.lib", f"timing view at {corner}, flow/{level}/timing_view.tcl", f"{layout}-views",
                       database, f"{level_build}/views/{level}_{corner}.lib"))
-    files.append((f"{level}.v", "final netlist, flow/final.tcl", f"{level}-final", database, f"{level_build}/final.v"))
-    files.append((f"{level}.spef", "extraction for SS, TT and FF, flow/handoff_spef.tcl", "handoff",
+    files.append((f"{level}.v", "final netlist, flow/final.tcl", f"{layout}-final", database, f"{level_build}/final.v"))
+    files.append((f"{level}.spef", "extraction for SS, TT and FF, flow/handoff_spef.tcl", target,
                   f"{level_build}/final.def", None))
     for mode in MODES:
         for corner in CORNERS:
             files.append((f"{level}.{mode}.{corner}.sdc",
-                          f"{mode} mode at {corner}, flow/handoff_sdc.tcl from constraints/{level}.{mode}.sdc", "handoff",
+                          f"{mode} mode at {corner}, flow/handoff_sdc.tcl from constraints/{level}.{mode}.sdc", target,
                           f"{database} with {level}.spef", None))
     return files
 
@@ -52,7 +54,17 @@ def main():
     parser.add_argument("--handoff", type=pathlib.Path, required=True, help="hand-off folder")
     parser.add_argument("--build", type=pathlib.Path, required=True, help="build folder of the levels")
     parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=NAME",
+                        help="build folder and target prefix of a level whose layout is not named after it")
+    parser.add_argument("--target", default="handoff", help="make target that writes the hand-off")
     arguments = parser.parse_args()
+
+    layouts = {}
+    for entry in arguments.layout:
+        level, equals, name = entry.partition("=")
+        if not equals or level not in arguments.levels or not name:
+            parser.error(f"--layout {entry} does not name a level and a layout")
+        layouts[level] = name
 
     commit = git("rev-parse", "HEAD").strip()
     changes = [line for line in git("status", "--porcelain").splitlines() if line]
@@ -63,7 +75,7 @@ def main():
         "Hand-off of the snoop-filter agent",
         "",
         f"Commit: {commit} (tree {state})",
-        "Written by: make handoff (scripts/handoff_manifest.py)",
+        f"Written by: make {arguments.target} (scripts/handoff_manifest.py)",
         "Units: ps and fF in the SDC and Liberty files.",
         "SPEF: one file for SS, TT and FF, because ASAP7 has one set of extraction rules, so every corner extracts equal parasitics.",
         "SDC: one file for each mode and corner. Its port delays count from the clock's edge at its port and hold that corner's",
@@ -77,7 +89,8 @@ def main():
     for level in arguments.levels:
         folder = arguments.handoff / level
         listed = set()
-        for name, stage, target, database, copied in expected_files(level, arguments.build):
+        for name, stage, target, database, copied in expected_files(level, arguments.build, layouts.get(level, level),
+                                                                    arguments.target):
             listed.add(name)
             path = folder / name
             if not path.is_file():

@@ -43,12 +43,22 @@ def main():
     parser.add_argument("--levels", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--signoff-run", action="append", default=[], metavar="LEVEL=NAME",
+                        help="sign-off run of a level whose folder is not named after it")
     arguments = parser.parse_args()
+
+    runs = {}
+    for entry in arguments.signoff_run:
+        level, equals, name = entry.partition("=")
+        if not equals or level not in arguments.levels or not name:
+            parser.error(f"--signoff-run {entry} does not name a level and a run")
+        runs[level] = name
 
     failures = []
     rows = []
     for level in arguments.levels:
-        report_file = arguments.signoff / level / "report.json"
+        run_folder = arguments.signoff / runs.get(level, level)
+        report_file = run_folder / "report.json"
         figures = json.loads(report_file.read_text())["figures"] if report_file.exists() else {}
         if not figures:
             failures.append(f"{report_file} is missing or has no figures")
@@ -66,7 +76,7 @@ def main():
                         failures.append(f"{name}: the SDC names objects that the netlist lacks ({unmatched[0].strip()})")
                 else:
                     failures.append(f"{log_file} is missing")
-                signoff_tsv = arguments.signoff / level / "timing" / mode / corner / "sta.tsv"
+                signoff_tsv = run_folder / "timing" / mode / corner / "sta.tsv"
                 theirs = read_results(signoff_tsv)[1] if signoff_tsv.exists() else {}
                 if not theirs:
                     failures.append(f"{signoff_tsv} is missing or lists no endpoint")

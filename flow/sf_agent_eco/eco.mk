@@ -107,3 +107,5 @@ sf_agent_eco-signoff: sf_agent_eco-final sf_slice-views eco-source
 	signoff run signoff/sf_agent_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sf_agent_eco
 
 CI_STEPS += sf_agent_eco-function
+
+include flow/sf_agent_eco/eco_checks.mk
