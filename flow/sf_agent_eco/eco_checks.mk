@@ -15,7 +15,8 @@ ECO_SIGNOFF := $(BUILD)/signoff/sf_agent_eco
 
 .PHONY: scan-shift-eco reset-xcheck-eco check-vt-share-eco sf_agent_eco-check-floorplan flat-timing-eco \
 	clock-insertion-eco powerup-states-eco powerup-states-eco-synth powerup-states-eco-final test-equiv-eco \
-	sf_agent_eco-views handoff-eco handoff-timing-eco eco-drc-windows eco-drc-draws test-eco-drc-windows test-eco-checks
+	sf_agent_eco-views handoff-eco handoff-timing-eco eco-drc-windows eco-drc-draws test-eco-drc-windows test-eco-checks \
+	sf_agent_eco-picture
 
 # Steps of the ECO in the whole rebuild, after those of release 1.1
 SIGNOFF_ECO_STEPS := eco-check-start sf_agent_eco-final sf_agent_eco-views sf_agent_eco-signoff equiv-eco test-equiv-eco \
@@ -274,3 +275,10 @@ test-eco-checks: $(ECO_FINAL_NETLIST) $(ECO_SCAN_CHAINS) $(SLICE_FINAL_NETLIST) 
 	@patch --quiet -p1 -d $(ECO_BAD_RTL) < tests/cases/reset_xcheck/ring_node_no_reset.patch
 	@$(call must_fail,reset-xcheck-eco,$(ECO_BAD_CASES)/reset_xcheck.log,^FAIL: ring_out_valid unknown,\
 		$(call reset_xcheck,patched RTL without one reset,$(addprefix $(ECO_BAD_RTL)/,$(RESET_RTL)),$(ECO_BAD_CASES)/reset_xcheck))
+
+# Picture of the ECO: its new cells and the nets that it routed again
+sf_agent_eco-picture: $(ECO_BUILD)/sf_agent_eco_changes.png
+
+$(ECO_BUILD)/sf_agent_eco_changes.png: $(ECO_FINAL_DEF) $(ECO_BUILD)/eco_3_route.odb flow/sf_agent_eco/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_NETS=$(ECO_BUILD)/reports/eco_nets.txt PICTURE_FILE=$@ \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/sf_agent_eco/picture.tcl
