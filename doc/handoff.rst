@@ -10,6 +10,28 @@ Tables and figures come from the signed-off release 1.0 (r10, commit cf6f922).
 The pictures named so show the release 1.1 candidate (r12, commit 696a7c3), whose
 clock trees differ and whose macro placement, pins and latency are the same.
 
+Release 1.2
+===========
+
+Release 1.2 changes the register block of the top alone, by a functional ECO on
+the routed 1.1 top. The macro placement, the pins, the floorplan, the clock tree
+and the latency below are those of release 1.1, and the slice's views are the
+same files. ``make handoff-eco`` writes the 1.2 views into
+``build/handoff_1.2/``: the ECO top's GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF and SDC for each mode and corner, and the slice's from release 1.1.
+The register changes are CONTROL bit 1 (counters hold), CONTROL bit 2 (counters
+clear) and ID[11:8] (revision 1), as the integration notes list them. The
+release run measured 10 cycles from ingress to snoop on both edge parities and
+1.995 requests per cycle in the workload on the patched design (r16b, commit
+e60a3e4).
+
+.. figure:: images/sf_agent_eco_changes.png
+   :width: 600
+
+   The ECO's new cells (red) and the nets that it routed again (cyan) around the
+   register block, with the payload macros and the keep-out (r16, drawn by
+   ``flow/sf_agent_eco/picture.tcl`` from the ECO's final DEF).
+
 Slice
 =====
 

@@ -2,6 +2,96 @@
 Snoop-filter agent releases
 ===========================
 
+Release 1.2
+===========
+
+Release 1.2 adds two controls of the seven event counters and a revision field
+to the register block, as a functional ECO on the routed top of release 1.1.
+CONTROL bit 1 holds every counter and bit 2 clears them, and ID[11:8] reads 1,
+so ID reads 0x5F0A_0108 at 8 ways. The interface's section Counters gives the
+rules at the counters' update edge, and the integration notes tell software how
+to use them. Ports, pins and their order, outline, floorplan, macro placement,
+clock tree and power grid are those of release 1.1, and the slices are not
+touched. It is taken from commit e60a3e4, at which ``make signoff`` rebuilt both
+levels of release 1.1 from an empty ``build/``, found the 1.1 top's final DEF
+equal to the one that release 1.1 signed off, applied the ECO and signed off the
+slice and the ECO top in one run with the release bars (r16). Both gave SIGNOFF
+PASS, and ``signoff/pending`` is empty.
+
+What changed
+------------
+
+* ``eco/counter_controls_rtl.patch`` changes ``sf_registers`` alone: the hold
+  register, the hold's gating of the registered event bits ahead of the
+  counters' adders, the clear in the counters' synchronous reset, the read-back
+  of CONTROL bit 1 and the revision in ID. ``eco/counter_controls_tb.patch``
+  adds the cases to the testbench and the reference model. ``make`` applies both
+  to a copy in ``build/eco/``. ``rtl/`` and ``tb/`` are those of release 1.1.
+* ``flow/sf_agent_eco/counter_eco.tcl`` applies the change to the 1.1 top's
+  final database, from edits that ``scripts/eco_counter_controls.py`` plans from
+  its netlist: 42 planned cells and 21 buffers of repair, 63 in all, placed
+  beside what they drive. No 1.1 cell moves, and none is removed or resized. 145
+  nets are routed again, incrementally.
+* ``signoff/sf_agent_eco.toml`` signs off the ECO top against the same limits
+  as the 1.1 top, with a frozen table that keeps the 1.1 ports, pins, pin order,
+  outline, placement and clock tree, the new hold register being its one
+  exception, and goals on the ECO's size.
+* ``make signoff`` holds the rebuilt 1.1 top's final DEF to its recorded hash
+  and runs the project's own checks on the ECO layout: the equivalence of the
+  ECO netlist with the patched RTL, flat timing, the insertion walk, scan shift,
+  the four-state reset check, power-up states of both netlists, SLVT share,
+  floorplan and the hand-off views of release 1.2 with their timing.
+* ``make counter-edges`` checks the counters at the exact edge of a write, in a
+  unit bench of the register block, in CI.
+
+.. table:: Figures of release 1.2 against release 1.1
+
+   ========================================  ================  ================  ===========
+   Figure                                    Release 1.1       Release 1.2       Run
+   ========================================  ================  ================  ===========
+   sign-off verdict, release bars            PASS, PASS        PASS, PASS        r16a, r16b
+   cells added, removed, resized, moved                        63, 0, 0, 0       r16b
+   nets rerouted                                               145               r16b
+   setup slack, SS, ``func`` and ``shift``   +87.4, +234.7 ps  +38.8, +234.5 ps  r16b
+   setup slack, FF, ``func`` and ``shift``   +352.4, +715.1    +352.3, +714.9    r16b
+                                             ps                ps
+   hold slack, SS and FF, both modes         +36.2, +11.8 ps   +36.4, +11.6 ps   r16b
+   ``hit_event[0]`` to ``counter[127]``,     +75.0 ps          +74.6 ps          r16
+   router's view at SS
+   flat timing, setup SS ``func`` and        +75.0, +222.6;    +28.4, +222.4;    r16c
+   ``shift``; hold FF                        +11.9 ps          +11.9 ps
+   top registers, mean insertion, SS         251.7 ps          252.0 ps          r16c
+   slices against the top, flat, SS and FF   +12.8, +16.6 ps   +12.5, +16.4 ps   r16c
+   port registers from the mean, top and     30.2, 3.1 ps      30.3, 3.1 ps      r16a, r16b
+   slice
+   power in the workload, TT                 178.4 mW          178.4 mW          r16b
+   static IR drop, VDD and VSS, top          1.57%, 1.51%      1.57%, 1.51%      r16b
+   SLVT share, both levels                   0%                0%                r16c
+   placed cells of the top                   40,450            40,513            r16b
+   cell area of the top                      5,783.6 um2       5,790.0 um2       r16b
+   latency, throughput                       10, 1.995         10, 1.995         r16b
+   ========================================  ================  ================  ===========
+
+The new worst setup paths run from the hold register to the counters' top bits,
+because the register's leaf, the nearest ungated one on the east branch of the
+tree, clocks it about 50 ps after the counters that it gates, and its output
+reaches 26 gates through an inverter and two buffers. The worst, to bit 31 of
+COUNT_BACK_INVALIDATIONS, keeps 38.8 ps at SS. The 1.1 worst path, which review
+finding E2 protects, keeps its gates.
+
+Known limitations of release 1.2
+--------------------------------
+
+* DRC is judged on the windows that the sign-off draws. Every window in which
+  the ECO changed anything must be drawn by the release run or a further seed
+  (review finding E1); the run record of release 1.2 lists the windows drawn and
+  those left unchecked.
+* The sign-off's draw of mutants took none from the new lines of the register
+  block. Eleven hand-made faults of the new logic were each caught by the
+  ``registers`` run or the unit bench (verification plan, section Counter
+  controls).
+* The limitations of release 1.1 below still apply.
+
 Release 1.1
 ===========
 

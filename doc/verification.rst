@@ -529,3 +529,14 @@ corrected at power-up, both levels again gave SIGNOFF PASS with the release
 bars, the top's gate-level simulation passed all 24 items, and both netlists
 passed every bench run from random power-up states (248 runs each). The RTL runs
 from random power-up states pass in CI (688 runs, r13b).
+
+In the release run of release 1.2 (r16), at commit e60a3e4 with the patched
+RTL and testbench, the slice and the ECO top gave SIGNOFF PASS with the release
+bars. On the ECO top the twelve runs passed on the RTL and, from three random
+starts and from all ones, on both netlists, the mutants were caught 28 of 30
+and 20 of 20 in control logic, and coverage reached 100% of the lines and
+branches. The mutant draw took no mutant from the new lines of the register
+block, so the faults listed in section Counter controls stand for them. Both
+ECO netlists passed every bench run from random power-up states (248 runs
+each), the patched RTL passes 688 in CI, and the scan shift, the four-state
+reset check and the unit bench of the counter controls pass.

@@ -102,4 +102,21 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
                     run (20 of 20 steps)
    r14d   (build    Vt share of the final      not run     not run    not run     not run     not run   13,638,      r14
           of r14)   DEFs                                                                                83,812
+   r15a   c4636da   sf_agent_eco, ECO of       +38.7       0          +11.8 FF    0           0         83,812       r15
+                    1.2 on the 1.1 top,
+                    SIGNOFF PASS (scan
+                    break found after)
+   r15b   1f07d76   sf_agent_eco, scan fixed,  +38.8       0          +11.6 FF    0           not run   83,812       r15
+                    sign-off's layout checks
+                    and scan shift
+   r16a   e60a3e4   sf_slice, release run of   +185.7      0          +7.4 FF     0           0         13,638       r16
+                    1.2, SIGNOFF PASS
+                    (--release)
+   r16b   e60a3e4   sf_agent_eco, release      +38.8       0          +11.6 FF    0           0         83,812       r16
+                    run, SIGNOFF PASS
+                    (--release)
+   r16c   e60a3e4   flat, insertion, own       +28.4       0          +11.9 FF                                       r16
+                    checks, power-up runs of
+                    both netlists and the 1.2
+                    hand-off (26 of 26 steps)
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========
