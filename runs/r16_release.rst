@@ -94,7 +94,9 @@ figures of ``runs/signoff.csv``.
 The 1.1 column comes from r14's records and, for the TT and FF slacks, from a run of the sign-off's
 ``slack`` and ``ir`` checks on this session's rebuild of 1.1, whose final DEF is the one that
 ``eco-check-start`` holds. The ECO's worst setup path moved from ``hit_event[0]`` to
-``counter[127]`` (the 1.1 worst, which keeps its gates) to a path from the hold register to bit 31 of
+``counter[127]`` (the 1.1 worst, which keeps its gates: the stage reports the same cells on it, at
++75.0 ps before and +74.6 ps after, in ``runs/excerpts/sf_agent_eco_e2_path.txt``) to a path from
+the hold register to bit 31 of
 COUNT_BACK_INVALIDATIONS: the register's leaf clocks it about 50 ps after that counter's leaf, and its
 output passes an inverter, two buffers and the event gate before the adder.
 
