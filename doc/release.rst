@@ -82,10 +82,12 @@ finding E2 protects, keeps its gates.
 Known limitations of release 1.2
 --------------------------------
 
-* DRC is judged on the windows that the sign-off draws. Every window in which
-  the ECO changed anything must be drawn by the release run or a further seed
-  (review finding E1); the run record of release 1.2 lists the windows drawn and
-  those left unchecked.
+* DRC is judged on the windows that the sign-off draws. The release run's draw
+  and 14 further seeds checked 43 of the 44 windows in which the ECO changed
+  anything (review finding E1), and 712 of the die's 864, with no violation.
+  Window c29 r23 at the north edge, which holds only a stretch of a repair
+  buffer's net of the counters' new reset, is still unchecked, and ``make
+  eco-drc-draws`` fails until a seed draws it (r16).
 * The sign-off's draw of mutants took none from the new lines of the register
   block. Eleven hand-made faults of the new logic were each caught by the
   ``registers`` run or the unit bench (verification plan, section Counter

@@ -124,13 +124,45 @@ DRC of the windows that the ECO changed
 
 ``make eco-drc-windows`` compares the ECO's final DEF with the 1.1 top's: 63 cells added, none
 removed, moved or resized, 868 filler cells changed and 145 nets rerouted or reconnected, in 44 of
-the die's 864 windows (36 x 24 windows of 9.992 x 9.709 um, as the sign-off cuts the die). The
-draws that reached them are in the section of that name at the end of this record.
+the die's 864 windows (36 x 24 windows of 9.992 x 9.709 um, as the sign-off cuts the die).
+
+The release run's own draw of 173 windows reached 31 of them. ``make eco-drc-draws`` then ran the
+DRC alone with the seeds of ``runs/eco_drc_seeds.txt`` (1 to 11, 15, 16 and 23), each with its own
+output folder, outside ``make signoff``, on the same ECO layout (the DEF byte-identical to r16's),
+beside the release run and afterwards on 3 or 4 cores each, 17 to 25 minutes a seed. Every draw found
+0 violations. Together they reached 43 of the 44 changed windows, and 712 of the die's 864:
+
+.. code-block:: text
+
+   build/signoff/sf_agent_eco: 173 of 864 windows drawn, 31 changed windows for the first time
+   build/signoff/eco_drc_seed_1: 173 of 864 windows drawn, 3 changed windows for the first time
+   build/signoff/eco_drc_seed_2: 173 of 864 windows drawn, 3 changed windows for the first time
+   build/signoff/eco_drc_seed_3: 173 of 864 windows drawn, 4 changed windows for the first time
+   build/signoff/eco_drc_seed_4: 173 of 864 windows drawn, 1 changed windows for the first time
+   build/signoff/eco_drc_seed_8: 173 of 864 windows drawn, 1 changed windows for the first time
+   (seeds 5, 6, 7, 9, 10, 11, 15, 16 and 23 drew no changed window for the first time)
+   undrawn: c29 r23 289.754 223.301 299.745 233.010
+   changed windows drawn: 43 of 44; all windows drawn: 712 of 864
+   FAIL: 1 of the 44 windows that the ECO changed have not been drawn by any DRC run; add seeds to the list
+
+The one changed window left unchecked, c29 r23 at the north edge, holds only a stretch of M5 and M6
+of ``net18595``, a buffer's net that repair added on the counters' new reset net. The draw weights
+a window by its wiring, and this one has little, so the 14 further seeds did not reach it. The
+target keeps failing until a seed draws it. The 152 windows that no draw reached, the ECO's one
+among them, are unchecked.
+
+The 1.1 top from this checkout (r16d)
+=====================================
+
+``make sf_agent-signoff`` still signs off the 1.1 top. On this session's rebuild of release 1.1, whose
+final DEF is the recorded one, its whole run gave ``SIGNOFF PASS sf_agent: 31 passed`` with r14's
+figures (setup +87.4 ps, hold +11.8 ps, 178.44 mW), at commit 2cb222c without ``--release``, on 4
+cores beside the DRC draws.
 
 Not run in r16
 ==============
 
 * The sign-off of the 1.1 top (``make sf_agent-signoff``), since the 1.1 top's final DEF is the one
-  that r14 signed off, by its hash.
+  that r14 signed off, by its hash. It ran separately as r16d.
 * ``make reset-paths`` on the ECO layout. The ECO adds no path from a reset pin, and CI runs the check
   on the 1.1 placement.

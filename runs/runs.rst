@@ -119,4 +119,8 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
                     checks, power-up runs of
                     both netlists and the 1.2
                     hand-off (26 of 26 steps)
+   r16d   (rebuild  sf_agent, the 1.1 top,     +87.4       0          +11.8 FF    0           0         83,812       r16
+          of 1.1)   from this checkout,
+                    SIGNOFF PASS (without
+                    --release)
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========

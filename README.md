@@ -109,10 +109,12 @@ What is not judged, or only estimated:
 
 * The way and payload macros have typical timing views only, read at every corner with a 10%
   derate, so paths through them are estimates.
-* DRC runs on the windows that the sign-off command draws. On the 1.1 layouts the release run and
-  two more draws on each level covered 306 of the top's 864 windows and 56 of the slice's 144, with
-  no violation (r14b, and r12e on the byte-identical layouts of r12). The other windows are
-  unchecked.
+* DRC runs on the windows that the sign-off command draws. On the ECO top the release run's draw
+  and 14 further seeds covered 712 of the 864 windows with no violation, and 43 of the 44 windows
+  that the ECO changed. The one left, c29 r23 at the north edge, holds only a stretch of a repair
+  buffer's net of the counters' new reset, and `make eco-drc-draws` fails until a seed draws it
+  (r16). On the 1.1 layouts the release run and two more draws on each level covered 306 of the
+  top's 864 windows and 56 of the slice's 144 (r14b, r12e). The other windows are unchecked.
 * In release 1.2 the top's worst setup path runs from the new hold register to bit 31 of
   COUNT_BACK_INVALIDATIONS, at +38.8 ps at SS (+28.4 ps flat), against +87.4 ps for the 1.1 worst
   path, which keeps its gates. The register's leaf clocks it about 50 ps after the counters' leaves.
