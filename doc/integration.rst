@@ -288,7 +288,9 @@ their release through a two-stage synchronizer in the pin's own domain, so each
 pin must stay low for at least 3 cycles of its own clock with that clock
 running. Each may be asserted alone while the other domain runs. At power-on both
 must be low together for at least 8 ring cycles with both clocks running,
-because only that clears the peer credit counts. The effects of each reset and
+because only that clears the peer credit counts. The peers are reset with the
+agent, and a peer drops every snoop that it took before power-on and sends no
+credit or response for it. The effects of each reset and
 the window in which the ports stop are given in the Snoop-filter agent
 interface, section Resets.
 
@@ -353,10 +355,11 @@ logic must provide are these:
   the snoop's entry field, in any order and after any delay. Responses have no
   ready and are never refused.
 * Hold rule. A GPU holds a snoop only while it waits for the completion of its
-  own shared or ownership read of the snooped line, and until that completion
-  arrives or a FLUSH comes. It answers every other snoop at once and never holds
-  a FLUSH. Completions and snoops travel on different paths, and without this
-  rule a GPU could answer an invalidation before it has the line.
+  own shared or ownership read of a line that the snoop names. It holds the
+  snoop until the completions of all its requests whose lines the snoop names
+  have arrived, or a FLUSH comes. It answers every other snoop at once and never
+  holds a FLUSH. Completions and snoops travel on different paths, and without
+  this rule a GPU could answer an invalidation before it has the line.
 * FLUSH after a core reset. After each core reset every peer port sends one
   FLUSH. The GPU answers the snoops that it holds without data, gives up every
   request that the agent took before the reset, drops every line homed at the

@@ -186,18 +186,20 @@ those without the requester.
    3         any                          none, no way written               none                                      from the result, status 3
    ========  ===========================  =================================  ========================================  ===========================================
 
-An entry left with no presence bit set after an eviction is free. The choice of
-the allocated way is given in the Snoop-filter agent specification, section
-Operation. A victim with live sharers gets one BACK_INVALIDATE to every GPU that
-holds any line of it, with that GPU's own line mask. The miss that caused it
-completes when the victim's pending entry is allocated, which can be before the
+An entry left with no presence bit set after an eviction is free. A miss
+allocates the way with the fewest sharers, counted as the GPUs that hold any
+line of it, and the lowest way on a tie, so a free way is taken first. A way
+with an uncorrectable error cannot hit and counts as free, with no sharers. A
+victim with live sharers gets one BACK_INVALIDATE to every GPU that holds any
+line of it, with that GPU's own line mask. The miss that caused it completes
+when the victim's pending entry is allocated, which can be before the
 back-invalidation's responses are in.
 
-A transaction that sends snoops holds a pending entry until every response is
-in. A line entry also holds it until its completion has read the stored payload.
-The entry index in a snoop is chosen by the agent among the free entries, and an
-index is not reused while any snoop or completion of its transaction is
-outstanding.
+A transaction that sends snoops holds a pending entry, chosen by the agent among
+the free entries, and its snoops carry the entry's index. The index is free
+again once every response of its transaction is in and, for a line entry, its
+completion has read the payload, even while that completion still waits in its
+queue.
 
 
 Collisions
@@ -346,8 +348,9 @@ the write-back of modified lines on a FLUSH is checked by neither.
 * A GPU holds a snoop only while it waits for the completion of an RDS or RDO,
   and only if the snoop names that request's line: a FORWARD or INVALIDATE of
   the line, or a BACK_INVALIDATE whose mask covers it. It holds such a snoop
-  until that completion has arrived or a FLUSH comes, and answers every other
-  snoop without waiting for its own requests. A GPU never holds a FLUSH.
+  until the completions of all its requests whose lines the snoop names have
+  arrived, or a FLUSH comes. It answers every other snoop without waiting for
+  its own requests. A GPU never holds a FLUSH.
 * A GPU whose EVICT of a line is outstanding answers snoops for that line at
   once. It answers a FORWARD without data (response bit 5 at 0).
 * A GPU that answers a FORWARD from an exclusive copy writes the line back and
@@ -432,9 +435,11 @@ address and write fields, response 1, the error bit, and the read data or, for
 a write, the written data. With free slots the response appears at most
 8 ring cycles after the request.
 
-If the node is still busy with an earlier access, it answers at once in the slot
-that the request freed, with the error bit set and the request's data, and the
-request is not performed.
+The node is busy from the edge at which it takes a request until the edge at
+which it places the response, including while the response waits for a free
+slot. A request that arrives while the node is busy is answered at once in the
+slot that it freed, with the error bit set and the request's data, and is not
+performed.
 
 The error bit is also set, with the access not performed, for an unmapped
 address, a write to a read-only register, a write to INJECT while its arm bit is
@@ -538,8 +543,10 @@ ERROR_LOG.
    =======  ==============  ==================================================
 
 The log holds the first lookup with an error since it was last clear, and later
-errors leave it unchanged. When results of two slices with errors are handled in
-the same cycle, the lower slice is logged. A core reset clears the log.
+errors leave it unchanged. Like the error status and the counters, it takes each
+result in the cycle in which its slice produces it, before the result queues.
+When two slices produce results with errors in the same cycle, the lower slice
+is logged. A core reset clears the log.
 
 .. table:: INJECT
 
@@ -557,7 +564,8 @@ the same cycle, the lower slice is logged. A core reset clears the log.
 A write with arm 1 sends a one-cycle pulse to the selected slice at the core
 edge at which the write is performed. The injection applies from the edge after
 the pulse. The first entry write of that slice from then on stores its codeword
-with bit a (and bit b when double) inverted, and arm then reads 0. A lookup
+with bit a (and bit b when double) inverted, and arm then reads 0. The
+initialization sweep's writes do not take the injection. A lookup
 writes its entry unless it is an EVICT that misses or a reserved command. Equal
 bits a and b invert one bit. A write with arm 0 stores the other fields and arms
 nothing. A write to INJECT while arm reads 1 is answered with the error bit and
@@ -734,6 +742,8 @@ everything above, sets every peer's credit count to 4 and its outstanding-snoop
 count to 0, and clears both handshake toggles. As after every core reset, each
 peer port then sends its FLUSH, and ingress opens only once every peer has
 answered it.
+The peers are reset with the agent, and a peer drops every snoop that it took
+before power-on and sends no credit or response for it.
 
 At power-up the registers start with arbitrary values, and each pin is low from
 the start. The first rising edge of a clock at which its pin is sampled low
