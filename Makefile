@@ -161,12 +161,14 @@ test-checks:
 clean:
 	rm -rf $(SLICE_BUILD) $(TOP_BUILD)
 
-# Whole rebuild and sign-off of release 1.2
+# Whole rebuild and sign-off of release 1.3
 # Both levels of release 1.1 go from the committed files to GDS, the 1.1 top's final DEF must be the
-# signed-off one, and the counter-control ECO is applied to it. The sign-off command then judges the
-# slice and the ECO top, and the project's own checks run on the final databases. Every step runs,
-# and the last line counts them. make sf_agent-signoff still signs off the 1.1 top.
-SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final $(SIGNOFF_ECO_STEPS) \
+# signed-off one, the counter-control ECO of release 1.2 is applied to it and its final DEF must be the
+# signed-off one too, and the reset-fault ECO is applied to that. The sign-off command then judges the
+# slice and the 1.3 top, and the project's own checks run on the final databases. Every step runs, and
+# the last line counts them. make sf_agent-signoff and make sf_agent_eco-signoff still sign off the 1.1
+# and 1.2 tops.
+SIGNOFF_STEPS := sf_slice-final sf_slice-views sf_slice-signoff sf_agent-final $(SIGNOFF_RESET_ECO_STEPS) \
 	scan-shift-slice sf_slice-check-floorplan check-macros test-clock-insertion test-handoff-timing
 
 .PHONY: signoff

@@ -201,4 +201,5 @@ test-check-stage: $(SLICE_BUILD)/5_3_place.odb
 include flow/checks.mk
 include flow/powerup.mk
 include flow/sf_agent_eco/eco.mk
+include flow/sf_agent_reset_eco/reset_eco.mk
 include flow/counter_edges.mk

@@ -24,7 +24,7 @@ set clock_layers M4-M7
 
 # Floorplan
 # The die is the slice row with its gaps and end channels wide, and the slice height plus the spine
-# high; with 88 x 176 um slices that is about 393 x 238 um.
+# high; with the slices of 79.92 x 170.64 um that is 359.69 x 233.01 um.
 # The spine is 60 um high instead of the 45 um first planned. The keep-out takes 25 um of the spine's
 # height over its width, and about 1,500 east-west nets cross its column; at 45 um global routing
 # overflowed there, at 55 um it routed, and 60 um keeps a margin for the routed design.
