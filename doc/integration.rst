@@ -286,13 +286,16 @@ Resets
 without a relation to the clocks. The block passes both their assertion and
 their release through a two-stage synchronizer in the pin's own domain, so each
 pin must stay low for at least 3 cycles of its own clock with that clock
-running. Each may be asserted alone while the other domain runs. At power-on both
-must be low together for at least 8 ring cycles with both clocks running,
-because only that clears the peer credit counts. The peers are reset with the
-agent, and a peer drops every snoop that it took before power-on and sends no
-credit or response for it. The effects of each reset and
-the window in which the ports stop are given in the Snoop-filter agent
-interface, section Resets.
+running. Each may be asserted alone while the other domain runs, and core resets
+may follow each other in any number. At power-on both must be low together for
+at least 8 ring cycles with both clocks running, because only power-on clears
+the peer credit counts. The peers are reset with the agent, and a peer drops
+every snoop that it took before power-on and sends no credit or response for it.
+Pins that are never low together are never taken as power-on, and pins low
+together for 4 core cycles or more always are, so the two resets must not
+overlap unless the peers are reset with them. The effects of each reset and the
+window in which the ports stop are given in the Snoop-filter agent interface,
+section Resets.
 
 At power-up the outputs hold arbitrary values until the resets act. Counting the
 first edge of each clock at which its pin is sampled low as edge 1,
@@ -360,8 +363,8 @@ logic must provide are these:
   have arrived, or a FLUSH comes. It answers every other snoop at once and never
   holds a FLUSH. Completions and snoops travel on different paths, and without
   this rule a GPU could answer an invalidation before it has the line.
-* FLUSH after a core reset. After each core reset every peer port sends one
-  FLUSH. The GPU answers the snoops that it holds without data, gives up every
+* FLUSH after a core reset. After a core reset every peer port sends one
+  FLUSH, unless its FLUSH of an earlier reset is still unanswered. The GPU answers the snoops that it holds without data, gives up every
   request that the agent took before the reset, drops every line homed at the
   agent's memory port (writing back modified lines), and then answers the
   FLUSH. Ingress opens only once every peer has answered.

@@ -115,9 +115,10 @@ Snoop
 A FORWARD asks the peer to send its copy of the line to the requester and keep a
 shared copy. An INVALIDATE asks it to drop the line. A BACK_INVALIDATE asks it to
 drop every line in the mask. A FLUSH asks the GPU to clear its state with this
-agent, because a core reset has cleared the filter. The agent sends one FLUSH to
-every peer after each core reset (section Resets), and what the GPU does on it
-is given in section Requirements on the fabric and the peers.
+agent, because a core reset has cleared the filter. After a core reset the agent
+sends one FLUSH to every peer that has answered its earlier FLUSH (section
+Resets), and what the GPU does on it is given in section Requirements on the
+fabric and the peers.
 
 Response
 --------
@@ -512,9 +513,8 @@ gives the exact effect of bits 1 and 2.
    Bits    Field             Meaning
    ======  ================  ==================================================
    [0]     init done         every slice has finished its initialization sweep
-   [1]     peers idle        every peer port has sent its FLUSH since the last
-                             core reset, and no peer has a snoop without its
-                             response
+   [1]     peers idle        no peer port has a FLUSH still to send, and no
+                             peer has a snoop without its response
    [12:8]  occupancy         pending-table entries in use, 0 to 24
    ======  ================  ==================================================
 
@@ -668,7 +668,8 @@ The reset clears the filter, the pending table, every queue, the registers
 does not clear the credit counts or the outstanding-snoop counts. These are
 cleared only when both resets are low together.
 
-After the reset ends, every peer port sends one FLUSH. It is the first snoop
+After the reset ends, every peer port sends one FLUSH, unless the FLUSH of an
+earlier reset is still unanswered (see below). It is the first snoop
 that the port sends after the reset, and it goes out as soon as the port holds
 a credit, normally in the first cycle after the reset ends, so that the peer
 samples it at the next edge. A port without a credit sends it so that the peer
@@ -688,9 +689,14 @@ the credits were kept. Register accesses whose request is sampled at or after
 the first ring cycle that starts after the core reset ends are performed
 normally, including during the sweep.
 
-Each further core reset before the GPUs have answered adds one FLUSH to a peer's
-outstanding count, which holds 31. With at most 24 snoops to one peer from the
-table, up to 7 core resets in a row can find a peer that has not answered.
+Core resets may follow each other in any number while a peer has not answered.
+A port whose FLUSH is still unanswered when a further core reset ends sends no
+new FLUSH, because no request has been taken since and that FLUSH still covers
+everything, and it counts as having sent its FLUSH. The FLUSH counts as answered
+once the peer's response with entry 31 has been sampled at least 3 edges before
+the reset ends. A peer therefore never owes a port more than 25 responses, 24
+snoops from the table and one FLUSH, and ``reqC_ready`` stays low until it has
+sent them all.
 
 For example, GPU 1's RDS of an untracked line X misses and completes from its
 result, but ``cpl0_ready`` is low, so the completion waits in channel 0's queue.
@@ -712,18 +718,20 @@ that reach the node from that edge on are lost. Messages sampled at the first
 and second edges after the fall are passed on or taken as usual, and a request
 taken then is an access in flight across the reset, as described below. The
 reset clears the ring node's output register, its pending response and its
-waiting state, but not its request toggle. Core traffic and the registers are
+waiting state and its request toggle. Core traffic and the registers are
 not affected.
 
 An access that is in flight between the domains when the ring reset falls is
 performed in the core domain at most once, and before the ring node leaves
 reset, provided that ``ring_rst_n`` stays low for at least 4 ring cycles while
-the core domain runs. No response is sent for it. The node keeps its request
-toggle and the access's address and data unchanged through the reset, and is
-busy until the core domain's acknowledge has arrived. A node that left reset
-after a shorter pulse can therefore answer the first request with the busy
-error. After a reset of at least 4 ring cycles, a request sampled in the first
-ring cycle after the reset ends is performed.
+the core domain runs. No response is sent for it. From the time the ring reset
+reaches the core domain, through its synchronizer, until that domain sees it end,
+no access is performed, and the core side takes the cleared request toggle as
+its acknowledge. The node keeps the access's address and data unchanged through
+the reset, and is busy until the core domain's acknowledge matches its cleared
+toggle. A node that left reset after a shorter pulse can therefore answer the
+first request with the busy error. After a reset of at least 4 ring cycles, a
+request sampled in the first ring cycle after the reset ends is performed.
 
 An access that the core domain has not yet performed when it enters reset ends
 with the error bit set and is never performed after the reset. One that the core
@@ -736,14 +744,24 @@ Both resets together
 --------------------
 
 Power-on holds both resets low together for at least 8 ring cycles, with both
-clocks running. The agent needs an overlap of at least 3 cycles of each clock to
-recognize power-on, so the 8 ring cycles leave a margin. Power-on clears
-everything above, sets every peer's credit count to 4 and its outstanding-snoop
-count to 0, and clears both handshake toggles. As after every core reset, each
-peer port then sends its FLUSH, and ingress opens only once every peer has
-answered it.
-The peers are reset with the agent, and a peer drops every snoop that it took
-before power-on and sends no credit or response for it.
+clocks running. Power-on is decided in the core domain alone. That domain brings
+in the ring reset pin through a two-flop synchronizer, with the same delay as its
+own, and takes power-on at every edge from the third one in a row at which it
+sees both pins low. Power-on then acts as a core reset that also sets every
+peer's credit count to 4 and its outstanding-snoop count to 0 and forgets any
+unanswered FLUSH. The ring domain does the same in every ring reset, whether or
+not it is part of power-on. As after every core reset, each peer port then
+sends its FLUSH, and ingress opens only once every peer has answered it. The
+peers are reset with the agent, and a peer drops every snoop that it took before
+power-on and sends no credit or response for it.
+
+Pins that are never low together never give power-on, since the two
+synchronizers can make them look so for one cycle at most. Pins low together
+for at least 4 core cycles (5 ns) always give power-on, so the 8 ring cycles
+leave a wide margin. A shorter overlap gives either power-on or a core reset and
+a ring reset alone. In every case CONTROL reads 1 afterwards and no register
+access is performed that was not requested, and the peer counts are cleared
+only with power-on.
 
 At power-up the registers start with arbitrary values, and each pin is low from
 the start. The first rising edge of a clock at which its pin is sampled low

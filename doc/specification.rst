@@ -408,8 +408,8 @@ register that loads "skid empty" ANDed with the ingress-open flag and CONTROL
 bit 0, and its output is ANDed with the synchronized core reset (section Clocks,
 resets and test). A write of CONTROL bit 0 performed at edge *p* therefore
 reaches ``reqC_ready`` at edge *p*\ +1. Ingress opens
-after a reset once all four ``lk_ready`` are high, every peer port has sent its
-FLUSH and every peer's outstanding count is zero.
+after a reset once all four ``lk_ready`` are high, no peer port has a FLUSH still
+to send and every peer's outstanding count is zero.
 
 A head that matches a pending entry (a line entry on its line, a sector entry on
 its sector) waits and holds its channel. When both heads can go to one slice in
@@ -506,14 +506,20 @@ registered. ``snpP_credit`` and the responses are registered before they are
 counted, in every state. The credit and outstanding counts follow the snoops that
 the peer actually samples, and they are cleared only at power-on.
 
-After every core reset, power-on included, each port sends one FLUSH before any
-other snoop, as soon as it holds a credit. The port keeps a flag that the reset
-sets and that clears when the peer samples the FLUSH. No other snoop can be made
-while any flag is set, because ingress opens only after every port has sent its
-FLUSH. The FLUSH takes a credit and counts as an outstanding snoop, and its
-response, like every response while ingress is closed, is counted and dropped. A
-port is idle, for STATUS and for the opening of ingress, when its flag is clear
-and its outstanding count is zero. Why the FLUSH is needed is explained in the
+After a core reset, power-on included, each port sends one FLUSH before any
+other snoop, as soon as it holds a credit. The port keeps two flags. The pending
+flag is set by the reset and cleared when the peer samples the FLUSH. The
+unanswered flag is set when the peer samples the FLUSH and cleared by the
+response with entry 31 or by power-on. A reset sets the pending flag only at
+power-on or with the unanswered flag clear. While a FLUSH is unanswered, ingress
+has stayed closed since it was sent, so it still covers everything, and the
+outstanding count never exceeds 24 table snoops and one FLUSH, whatever the
+number of core resets. No other snoop can be made while any pending flag is set,
+because ingress opens only after every port has sent its FLUSH. The FLUSH takes
+a credit and counts as an outstanding snoop, and its response, like every
+response while ingress is closed, is counted and dropped. A port is idle, for
+STATUS and for the opening of ingress, when its pending flag is clear and its
+outstanding count is zero. Why the FLUSH is needed is explained in the
 Snoop-filter agent interface, section Requirements on the fabric and the peers.
 
 Completion
@@ -532,12 +538,17 @@ this node off the ring. When idle, it flips its request toggle with the access
 fields held stable, and the response goes out in the first cycle with no
 incoming message, about 4 ring cycles later. When busy, it answers at once with
 the error flag and the request's data. A ring reset clears the output register,
-the response and the waiting state, but keeps the toggle. The node stays busy
-until the acknowledge returns, and drops that response.
+the response, the waiting state and the request toggle. The node stays busy
+until the acknowledge matches the cleared toggle, and drops the response of an
+access in flight.
 
-The core side performs an access when its synchronized request toggle differs
-from its acknowledge toggle. During a core reset the acknowledge follows the
-request with the error flag set. Every error response carries the request's data
+The core side's acknowledge toggle loads the synchronized request toggle at
+every edge, so each request edge gives one cycle in which the two differ, and
+the access is performed in that cycle unless the core domain is in reset or sees
+the ring reset. It sees the ring reset through an ``sf_sync`` of the ring's
+synchronized reset, at least one ring cycle before the cleared toggle arrives,
+so the clearing performs nothing. In a core reset the response registers take
+the error flag and the request's data. Every error response carries the request's data
 field unchanged. INJECT sends a one-cycle ``inj_valid`` to the chosen slice, and a
 write to INJECT while armed is answered with an error. Counters update two edges
 after their event. The register map and the counters' events are in the
@@ -946,15 +957,16 @@ the pin on a live path to the logic with ``test_mode`` at 0. If synthesis builds
 such a form, the bypass is an explicit multiplexer cell of the kit inside the
 wrapper, with a model in ``rtl/models``.
 
-Power-on is detected in each domain. Each domain brings in the other domain's
-synchronized reset through an ``sf_sync``, and a domain is in power-on while its
-own reset and the other's are both asserted. Each synchronized reset asserts two
-edges of its own clock after its pin falls and releases two edges after it rises,
-so the two overlap for about as long as the pins do.
-Power-on sets the credit counts to 4, clears the outstanding counts and clears
-both handshake toggles. The detection needs both resets to overlap for at least 3
-cycles of each clock with both clocks running, and the interface asks for 8 ring
-cycles.
+Power-on is decided in the core domain alone, so the two domains never act on
+different decisions. The ring reset pin passes an ``sf_sync`` of core flops, as
+the core pin passes its own synchronizer, and power-on holds at every edge from
+the third in a row at which both are seen low. Two synchronizers that resolve
+differently by one edge can make pins that were never low together look so for
+one cycle, and the three edges rule that out. Power-on sets the credit counts to
+4 and clears the outstanding counts and the unanswered flags. The ring domain has
+no power-on of its own: every ring reset clears the ring node, its request toggle
+included. Pins low together for at least 4 core cycles always give power-on, and
+the interface asks for 8 ring cycles.
 
 The design has full scan with 24 chains, stitched by location after global
 placement. No chain mixes clocks or ends on the first stage of a synchronizer.
