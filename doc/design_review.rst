@@ -374,6 +374,85 @@ reset and power-up behaviour of the hold bit, a ring reset in mid-access, the
 crossing structure, the room for new cells in the spine, the power margin and
 the scan stitching of one ``core_clk`` register.
 
+Release 1.3
+===========
+
+Two reset faults of the top were found in release 1.2 after its release (R18 and
+R19). The change that mends them, release 1.3, was reviewed once its RTL patch
+and a first ECO had been written. The reviewer had the requirements, the plan,
+the two failing cases and the patch, and found F1 to F3. The patch, the ECO and
+the documents were then changed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Peer 7 takes 24 FORWARDs and answers none. Eight core resets follow, each
+       adding a FLUSH to peer 7's 5-bit outstanding count, which reaches 32 and
+       reads 0. Ingress opens after the eighth sweep, and an old response with
+       entry 0 retires the new entry of an RDO of line X, so GPU 0 completes with
+       X exclusive while GPU 7 still holds it.
+     - serious
+     - A port makes no new FLUSH while its earlier one is unanswered, since no
+       request has been taken since. A peer then owes a port at most 25
+       responses, whatever the number of resets.
+     - ``core_reset`` (eight resets against 24 unanswered snoops), fault
+       ``flush_after_every_reset``
+   * - R19
+     - A ring write of 0 to CONTROL, a core reset of 6 cycles, and a ring reset
+       that falls 0.62 ns after the core pin rises, or overlaps it by 5 to 25 ns.
+       The ring domain took power-on alone and cleared its request toggle while
+       the core domain ran, so the core performed the held write again: CONTROL
+       read 0 and ingress stayed closed.
+     - serious
+     - The toggles are out of power-on. The ring reset clears the request
+       toggle, and the core domain performs nothing while it sees the ring reset
+       and takes the cleared toggle as its acknowledge. This replaces the kept toggle
+       of case 5 above, and the write of that case is still performed at most
+       once.
+     - ``ring_reset`` (resets close together after a write of CONTROL or
+       INJECT), fault ``access_in_ring_reset``
+   * - F1
+     - A ring reset alone, then a core reset whose pin falls 1 ns after the ring
+       pin rises. The first patch still took power-on from the ring reset as the
+       ring's synchronizer and then a core synchronizer pass it, which the core
+       domain sees up to 22.5 ns after the pin rises. It cleared peer 2's
+       outstanding count while peer 2 owed an answer, the late answer wrapped the
+       count, and ingress opened with the FLUSH unanswered.
+     - serious
+     - Power-on is taken from the two pins, each through two core flops, at every
+       edge from the third in a row at which both are seen low, so pins that are
+       never low together never give it.
+     - ``core_reset`` (core reset 1 to 20 ns after a ring reset), which fails on
+       the first patch and on release 1.2
+   * - F2
+     - The interface's snoop and STATUS sections, the integration notes and the
+       specification still described the FLUSH after every core reset and
+       power-on in each domain.
+     - minor
+     - Each rule is stated once, for release 1.3.
+     - reading
+   * - F3
+     - The testbench accepted a new FLUSH or none for an answer sampled at any
+       edge before the reset ended, so a change of the interface's 3-edge
+       boundary by one edge passed.
+     - minor
+     - The bench predicts the exact outcome, and a case puts the answer 4, 3, 2
+       and 1 edges before the reset ends.
+     - ``core_reset`` (FLUSH answer near the end of a reset)
+
+The reviewer also found sound the handshake with one access for each request
+edge, the margin of one ring cycle between the ring reset reaching the core
+domain and the cleared toggle, an access in flight across a ring reset, the
+response registers, the FLUSH rule with the peers reset at power-on, and the
+four-state reset of the patched RTL.
+
 Model counterexamples
 =====================
 

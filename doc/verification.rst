@@ -149,7 +149,10 @@ Runs
        forwards to GPU 1, which holds the snoop, and a core reset alone follows
        (case 4). Last, core reset pulses of 3 to 20 cycles whose fall lands at
        many phases of ``core_clk``, 10 to 50 ps before an edge included, while
-       snoops go out to every peer (case 6).
+       snoops go out to every peer (case 6). Release 1.3 adds eight core resets
+       against a peer that owes 24 answers, a core reset just after a ring reset
+       with a peer that owes answers, and the FLUSH answer around the end of a
+       reset (section Reset faults).
      - Ready low during the reset, the sweep and until every peer has answered
        its FLUSH and every older snoop. Credits kept, old responses dropped. The
        interrupted access ends with the error bit and is not performed again.
@@ -166,7 +169,8 @@ Runs
        15 ns before and 14 ns after the request (design review, case 5): ten to
        CONTROL, and ten to INJECT, each arming a slice while reads allocate a new
        set of that slice every 4 cycles, so that every extra performance of the
-       write corrupts one more set.
+       write corrupts one more set. Release 1.3 adds a core reset and a ring
+       reset close together after a write (section Reset faults).
      - Core traffic goes on unchanged. The interrupted write is performed at most
        once, no access is performed that was not sent, and the first access after
        the reset is performed. After the INJECT cuts, one eviction per set reads
@@ -497,6 +501,58 @@ snoop credits, resets, the FLUSH, ECC errors, the reserved command or channel
 fairness, and the pipeline model leaves out ownership reads, the other slices and
 the ingress match. The testbench runs cover these. In particular the reset cases
 of design review R7, R8 and R14 to R16 rest on the testbench runs alone.
+
+
+Reset faults
+------------
+
+Release 1.3 mends two reset faults of the top (design review, R18 and R19) and
+the power-on decision (F1). The testbench change is a second patch in ``eco/``,
+applied after the counter controls' one, and the sign-off runs it on the patched
+copy as ``sf_agent_reset_eco``. The new cases run at the end of the
+``core_reset`` and ``ring_reset`` runs. The scoreboard predicts the FLUSH of each
+port from the interface's rule: after a core reset that ends at edge *E*, a FLUSH
+is owed unless the port's earlier FLUSH was unanswered when the reset acted and
+its answer was sampled after edge *E*\ -3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Check
+   * - Eight core resets against 24 unanswered snoops
+     - GPU 7 reads 24 lines, six in each slice, and GPUs 0 to 6 read them again,
+       so 24 FORWARDs go to peer 7, which returns the credits and answers none.
+       ``core_rst_n`` is pulsed low eight times, for 3 to 7 cycles at different
+       phases. At most one FLUSH is unanswered at peer 7 at any time, ingress
+       stays closed while peer 7 owes anything and opens at most 6 edges after
+       its last answer. GPU 0's RDO of a new line X then invalidates GPU 7 and
+       completes only after that answer.
+   * - Core and ring reset close together after a write
+     - A ring write of 0 to CONTROL, of the counter hold, or of an INJECT arm is
+       answered normally. Then a core reset of 6 cycles with a ring reset that
+       falls 0.62 ns after the core pin rises, or one that overlaps it by 5, 10,
+       15, 20 or 25 ns, each with either value of the request toggle (20 cases).
+       About 10 ring cycles after both resets, CONTROL reads 1 without error,
+       INJECT reads 0, and ingress opens after the sweep and the FLUSH answers.
+   * - Core reset just after a ring reset
+     - Peer 2 holds a FORWARD or INVALIDATE and, in every second repetition, its
+       credit. A ring reset of 5 ring cycles is followed by a core reset whose
+       pin falls 1, 5, 10, 15 or 20 ns after the ring pin rises (15 cases). The
+       pins are never low together, so the peer counts are kept: ingress opens
+       only after peer 2's old answer and its FLUSH answer, and a later RDO of
+       the line waits for peer 2's answer to its INVALIDATE.
+   * - FLUSH answer around the end of a reset
+     - Peer 7 holds its FLUSH through a further core reset and answers it 4, 3,
+       2 or 1 edges before the reset ends. The port sends a new FLUSH in the
+       first two cases and none in the last two.
+
+Each case fails on release 1.2, and the third also on the first patch of 1.3,
+which still took power-on from the ring's synchronized reset (r17). The design's
+own faults ``flush_after_every_reset`` and ``access_in_ring_reset`` put each
+mend back to the 1.2 behaviour in the patch, and the sign-off requires the
+bench to catch both.
 
 
 Status

@@ -35,6 +35,24 @@ sf_agent_eco,setup_slack_ns,0.038784
 sf_agent_eco,synth_cells,24626
 sf_agent_eco,timed_endpoints,29442
 sf_agent_eco,wire_length_um,333944
+sf_agent_reset_eco,bench_cycles,9755
+sf_agent_reset_eco,bench_requests_per_cycle,1.995
+sf_agent_reset_eco,bench_requests_per_cycle_slow_peers,1.917
+sf_agent_reset_eco,bench_single_slice_rate,0.5
+sf_agent_reset_eco,bench_snoop_latency,10
+sf_agent_reset_eco,cell_area_um2,5800.07
+sf_agent_reset_eco,core_area_um2,81270.5
+sf_agent_reset_eco,die_area_um2,83812.3
+sf_agent_reset_eco,excepted_endpoints,4856
+sf_agent_reset_eco,exceptions,17
+sf_agent_reset_eco,hold_slack_ns,0.011623
+sf_agent_reset_eco,max_delays_ns,11.25
+sf_agent_reset_eco,period_ns,1.25
+sf_agent_reset_eco,power_mw,178.466
+sf_agent_reset_eco,setup_slack_ns,0.039175
+sf_agent_reset_eco,synth_cells,24498
+sf_agent_reset_eco,timed_endpoints,29483
+sf_agent_reset_eco,wire_length_um,335612
 sf_slice,bench_cycles,9755
 sf_slice,bench_requests_per_cycle,1.995
 sf_slice,bench_requests_per_cycle_slow_peers,1.917
