@@ -10,6 +10,28 @@ Tables and figures come from the signed-off release 1.0 (r10, commit cf6f922).
 The pictures named so show the release 1.1 candidate (r12, commit 696a7c3), whose
 clock trees differ and whose macro placement, pins and latency are the same.
 
+Release 1.3
+===========
+
+Release 1.3 changes the top's behaviour at resets alone, by a functional ECO on
+the routed 1.2 top. The macro placement, the pins, the registers, the
+floorplan, the clock tree and the latency below are those of releases 1.1 and
+1.2, and the slice's views are the same files. ``make handoff-reset-eco`` writes
+the 1.3 views into ``build/handoff_1.3/``: the 1.3 top's GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF and SDC for each mode and corner, and the slice's
+from release 1.1. The release run measured 10 cycles from ingress to snoop on
+both edge parities and 1.995 requests per cycle in the workload on the patched
+design (r18b, commit d2c4814), and the hand-off views timed every worst slack
+and endpoint within 1.7 ps of the sign-off (r18c).
+
+.. figure:: images/sf_agent_reset_eco_changes.png
+   :width: 600
+
+   The 1.3 ECO's new cells (red) and the nets that it routed again (cyan) in the
+   spine: the register block and the power-on logic at the west end, beside the
+   payload macros, and the snoop ports at the east end (r18, drawn by
+   ``flow/sf_agent_reset_eco/picture.tcl`` from the 1.3 top's final DEF).
+
 Release 1.2
 ===========
 

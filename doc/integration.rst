@@ -21,8 +21,10 @@ Hand-off views
 ==============
 
 ``make handoff`` copies or writes the views of both levels into
-``build/handoff/``, one folder for each level. Its manifest,
-``build/handoff/MANIFEST.txt``, names the commit and lists every file with the
+``build/handoff/``, one folder for each level. ``make handoff-eco`` and ``make
+handoff-reset-eco`` write those of releases 1.2 and 1.3, with the 1.1 slice,
+into ``build/handoff_1.2/`` and ``build/handoff_1.3/``. The manifest of each
+(``MANIFEST.txt``) names the commit and lists every file with the
 stage and database that wrote it and its SHA-256.
 
 .. table:: Views in ``build/handoff/<level>/``
@@ -305,8 +307,10 @@ edge 4. The next ring node and the fabric must ignore these outputs before then.
 Release 1.0 behaves the same way.
 
 In the ``func`` mode each pin reaches only the first stage of its synchronizer
-(``make reset-paths``, r10c), and the constraints bound that wire to 1.25 ns
-inside the block. In the ``shift`` mode the pins reach the logic directly, and
+(``make reset-paths`` on the 1.1 layout, r10c), and in release 1.3 the ring pin
+also the first stage of a second synchronizer in the core domain, for the
+power-on decision (the sign-off's crossing check, r18b). The constraints bound
+those wires to 1.25 ns inside the block. In the ``shift`` mode the pins reach the logic directly, and
 the tester holds them steady while the chains shift.
 
 
@@ -386,7 +390,9 @@ Registers of release 1.2
 
 Release 1.2 changes the register block alone. Its ports, pins, floorplan, clock
 tree and power grid are those of release 1.1, so a chip that integrates 1.1
-takes the 1.2 views in their place without other changes.
+takes the 1.2 views in their place without other changes. Release 1.3 keeps the
+register map and ID of release 1.2 and changes only the behaviour at resets
+(section Resets), so its views replace those of 1.2 in the same way.
 
 .. table:: Register changes of release 1.2
 

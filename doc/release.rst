@@ -2,6 +2,96 @@
 Snoop-filter agent releases
 ===========================
 
+Release 1.3
+===========
+
+Release 1.3 mends two reset faults of the top, as a functional ECO on the routed
+top of release 1.2. A peer port no longer sends a further FLUSH while its
+earlier one is unanswered, so any number of core resets in a row leaves its
+count of outstanding snoops exact. Power-on is decided in the core domain alone,
+from both reset pins seen low at three core edges in a row, and the ring node
+clears its request toggle in every ring reset while the core domain performs
+nothing as long as it sees that reset. A ring reset close to a core reset
+therefore no longer replays the last register access, and pins that are never
+low together no longer clear the peer counts. The interface's section Resets
+gives the behaviour. Ports, pins and their order, registers, outline,
+floorplan, macro placement, clock tree and power grid are those of release 1.2,
+and the slices are not touched. It is taken from commit d2c4814, at which
+``make signoff`` rebuilt both levels of release 1.1 from an empty ``build/``,
+found the 1.1 and 1.2 tops' final DEFs equal to the signed-off ones, applied the
+ECO and signed off the slice and the 1.3 top in one run with the release bars
+(r18). Both gave SIGNOFF PASS, and ``signoff/pending`` is empty.
+
+What changed
+------------
+
+* ``eco/reset_faults_rtl.patch`` changes ``sf_snoop_port`` (the FLUSH-unanswered
+  flag and the reset value of the FLUSH pending flag), ``sf_reset_control``
+  (power-on from both pins, the ring domain's copy of the core reset removed),
+  ``sf_ring_node`` (the request toggle cleared by the ring reset),
+  ``sf_registers`` (no access while the ring reset is seen, the acknowledge
+  toggle following the request toggle) and their connections in ``sf_agent``.
+  ``eco/reset_faults_tb.patch`` adds the cases to the testbench and the
+  scoreboard. ``make`` applies both after the patches of release 1.2, to a copy
+  in ``build/eco_reset/``.
+* ``flow/sf_agent_reset_eco/reset_eco.tcl`` applies the change to the 1.2 top's
+  final database, from edits that ``scripts/eco_reset_faults.py`` plans from its
+  netlist: 83 cells added beside what they drive, 7 removed, 30 pins moved and
+  205 nets routed again, incrementally. No 1.2 cell moves or changes size, and
+  repair added no buffer.
+* ``signoff/sf_agent_reset_eco.toml`` signs off the 1.3 top against the same
+  limits, with a frozen table against the 1.2 top that keeps ports, pins, pin
+  order, outline, placement and clock tree, the 12 new registers and 7 removed
+  cells being its listed exceptions, and goals on the ECO's size. Its two design
+  faults put each mend back to the behaviour of 1.2, and the bench catches both.
+* ``make signoff`` holds the rebuilt 1.1 and 1.2 tops' final DEFs to their
+  recorded hashes and runs the project's own checks on the 1.3 layout.
+
+.. table:: Figures of release 1.3 against release 1.2
+
+   ========================================  ================  ================  ===========
+   Figure                                    Release 1.2       Release 1.3       Run
+   ========================================  ================  ================  ===========
+   sign-off verdict, release bars            PASS, PASS        PASS, PASS        r18a, r18b
+   cells added, removed, resized, moved      63, 0, 0, 0       83, 7, 0, 0       r18b
+   nets rerouted                             145               205               r18b
+   setup slack, SS, ``func`` and ``shift``   +38.8, +234.5 ps  +39.2, +234.8 ps  r18b
+   setup slack, FF, ``func`` and ``shift``   +352.3, +714.9    +351.1, +715.1    r18b
+                                             ps                ps
+   hold slack, SS and FF, both modes         +36.4, +11.6 ps   +36.4, +11.6 ps   r18b
+   flat timing, setup SS ``func`` and        +28.4, +222.4;    +28.5, +222.6;    r18c
+   ``shift``; hold FF                        +11.9 ps          +12.0 ps
+   top registers, mean insertion, SS         252.0 ps          252.1 ps          r18c
+   slices against the top, flat, SS and FF   +12.5, +16.4 ps   +12.5, +16.4 ps   r18c
+   port registers from the mean, top and     30.3, 3.1 ps      30.4, 3.1 ps      r18a, r18b
+   slice
+   power in the workload, TT                 178.45 mW         178.47 mW         r18b
+   static IR drop, VDD and VSS, top          1.57%, 1.51%      1.57%, 1.51%      r18b
+   SLVT share, both levels                   0%                0%                r18c
+   placed cells of the top                   40,513            40,589            r18c
+   cell area of the top                      5,790.0 um2       5,800.1 um2       r18b
+   latency, throughput                       10, 1.995         10, 1.995         r18b
+   ========================================  ================  ================  ===========
+
+Known limitations of release 1.3
+--------------------------------
+
+* DRC is judged on the windows that the sign-off draws. Of the 70 windows in
+  which either ECO changed anything since the 1.1 top, the release run's draw
+  and further seeds reached 67, with no violation. Windows c32 r20, c20 r22
+  and c29 r23 are not yet drawn (r18).
+* The metastability margins of the resets and of the register handshake rest
+  on the specification's argument and a review, since the simulators resolve
+  every synchronizer the same way.
+* The FLUSH boundary at the end of a core reset is tested for one reset width
+  and one peer.
+* The bench's ``random`` run fails from seeds 12 and 22, with 2 and 4 orders of
+  same-set lookups still open in its scoreboard when the agent is idle, on
+  release 1.2 and 1.3 alike. The cause has not been traced. The sign-off runs
+  seeds 1 and 2.
+* The limitations of releases 1.2 and 1.1 below still apply, except the two
+  reset faults, which release 1.2 and all earlier releases have.
+
 Release 1.2
 ===========
 

@@ -1157,6 +1157,44 @@ pins and their order, outline, placement and clock tree are kept, with the hold
 register as the one listed exception. Its goals bound the ECO's size.
 
 
+Release 1.3
+===========
+
+Release 1.3 mends two reset faults of the 1.2 top (design review, R18 and R19)
+as a functional ECO on the routed 1.2 top. The RTL and testbench change is a
+second pair of patches in ``eco/``, applied after those of release 1.2 to a copy
+under ``build/eco_reset/``. ``rtl/`` still holds release 1.1, and with both
+pairs of patches it is the design that this specification describes in its
+sections on snoop issue, the ring node and registers, and resets.
+
+The edits are planned from the routed 1.2 netlist, by structure
+(``scripts/eco_reset_faults.py``), and written as Tcl for the stage
+(``flow/sf_agent_reset_eco/reset_eco.tcl``):
+
+* In each snoop port, the FLUSH-unanswered register and eight gates: the decode
+  of a response with entry 31, the register's next state, and the reset value of
+  the FLUSH pending register, which the reset now loads with power-on or the
+  inverted unanswered flag.
+* In the ring node, the request toggle's power-on term is replaced by the ring
+  reset. The core reset's synchronizer into the ring domain, its input buffer and
+  the inverter between its stages are removed, and their scan links are passed
+  around them.
+* In the register block, the toggles' mismatch passes an AND with
+  NAND(ring reset seen, core running), so no access is performed while only the
+  ring reset is seen. The acknowledge toggle takes the synchronized request
+  toggle, and its old gate is removed. The old power-on terms of the response
+  registers are tied to their value without power-on.
+* Power-on comes from a new synchronizer of the ring pin into the core domain,
+  two counting registers and four gates, in place of the old power-on gate and
+  its buffer, which are removed.
+
+Each new register hangs on the ungated leaf of the register beside it and joins
+the core chain after its nearest flop. The stage works as that of release 1.2:
+new cells beside what they drive, every 1.2 cell locked, repair of the changed
+nets alone, and their incremental route. The netlist is proved equal to the
+patched RTL's own synthesis, and ``signoff/sf_agent_reset_eco.toml`` signs it
+off with a frozen table against the 1.2 top's final DEF.
+
 Budgets
 =======
 

@@ -596,3 +596,20 @@ block, so the faults listed in section Counter controls stand for them. Both
 ECO netlists passed every bench run from random power-up states (248 runs
 each), the patched RTL passes 688 in CI, and the scan shift, the four-state
 reset check and the unit bench of the counter controls pass.
+
+In the release run of release 1.3 (r18), at commit d2c4814 with both pairs of
+patches, the slice and the 1.3 top gave SIGNOFF PASS with the release bars. On
+the 1.3 top the twelve runs passed on the RTL and on both netlists from three
+random starts and from all ones, the mutants were caught 28 of 30 and 20 of 20
+in control logic, three of them drawn from the new lines, and coverage reached
+100% of 642 lines and 236 branches. The design's faults
+``flush_after_every_reset`` and ``access_in_ring_reset`` were each caught by the
+bench. Both 1.3 netlists passed every bench run from random power-up states (248
+runs each), the patched RTL passes 688 in CI, and the scan shift and the
+four-state reset check pass on the 1.3 layout.
+
+The ``random`` run fails from seeds 12 and 22, on release 1.2 and 1.3 alike: with
+no request outstanding, the scoreboard still holds 2 or 4 possible orders of
+same-set lookups in one set and reports the agent as not settled. The cause, in
+the scoreboard's ordering or in the design, has not been traced. The sign-off
+runs seeds 1 and 2.

@@ -123,4 +123,20 @@ built, clocks are ideal and wires are estimated from placement. Area is the die 
           of 1.1)   from this checkout,
                     SIGNOFF PASS (without
                     --release)
+   r17a   (before   sf_agent_reset_eco, first  +39.0       0          +11.6 FF    0           0         83,812       r17
+          65d74ad)  patch (FAIL: levels, no
+                    slice run in the build)
+   r17b   65d74ad   sf_agent_reset_eco,        +39.2       0          +11.6 FF    0           0         83,812       r17
+                    power-on from both pins,
+                    SIGNOFF PASS
+   r18a   d2c4814   sf_slice, release run of   +185.7      0          +7.4 FF     0           0         13,638       r18
+                    1.3, SIGNOFF PASS
+                    (--release)
+   r18b   d2c4814   sf_agent_reset_eco,        +39.2       0          +11.6 FF    0           0         83,812       r18
+                    release run, SIGNOFF
+                    PASS (--release)
+   r18c   d2c4814   flat, insertion, own       +28.5       0          +12.0 FF                                       r18
+                    checks, power-up runs of
+                    both netlists and the 1.3
+                    hand-off
    =====  ========  =========================  ==========  =========  ==========  ==========  ========  ===========  ========

@@ -257,6 +257,8 @@ test-reset-eco-checks: $(RESET_ECO_FINAL_NETLIST) $(RESET_ECO_SCAN_CHAINS) $(SLI
 # Picture of the ECO: its new cells and the nets that it routed again
 sf_agent_reset_eco-picture: $(RESET_ECO_BUILD)/sf_agent_reset_eco_changes.png
 
-$(RESET_ECO_BUILD)/sf_agent_reset_eco_changes.png: $(RESET_ECO_FINAL_DEF) $(RESET_ECO_BUILD)/eco_3_route.odb flow/sf_agent_eco/picture.tcl
-	$(TOP_ENV) PICTURE_DEF=$(RESET_ECO_FINAL_DEF) PICTURE_NETS=$(RESET_ECO_BUILD)/reports/eco_nets.txt PICTURE_FILE=$@ \
-		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/sf_agent_eco/picture.tcl
+$(RESET_ECO_BUILD)/sf_agent_reset_eco_changes.png: $(RESET_ECO_FINAL_DEF) $(ECO_FINAL_DEF) $(RESET_ECO_BUILD)/eco_3_route.odb \
+		flow/sf_agent_reset_eco/picture.tcl
+	$(TOP_ENV) PICTURE_DEF=$(RESET_ECO_FINAL_DEF) PICTURE_BEFORE_DEF=$(ECO_FINAL_DEF) \
+		PICTURE_NETS=$(RESET_ECO_BUILD)/reports/eco_nets.txt PICTURE_FILE=$@ \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/sf_agent_reset_eco/picture.tcl
