@@ -78,8 +78,8 @@ Known limitations of release 1.3
 
 * DRC is judged on the windows that the sign-off draws. Of the 70 windows in
   which either ECO changed anything since the 1.1 top, the release run's draw
-  and further seeds reached 67, with no violation. Windows c32 r20, c20 r22
-  and c29 r23 are not yet drawn (r18).
+  and nine further seeds reached 67, and 592 of the die's 864, with no
+  violation. Windows c32 r20, c20 r22 and c29 r23 are unchecked (r18).
 * The metastability margins of the resets and of the register handshake rest
   on the specification's argument and a review, since the simulators resolve
   every synchronizer the same way.

@@ -12,7 +12,7 @@ final DEF to its recorded hash, applied the counter-control ECO of 1.2 and held 
 recorded hash, applied the reset-fault ECO, ran the sign-off command's whole run of the slice and of
 the 1.3 top with the release bars, and then the project's own checks on the 1.3 layout and its
 hand-off. The flow ran on 4 threads, the sign-off on 10 cores and the power-up runs as 10 jobs.
-Further DRC draws ran beside it on 4 cores, in the development build.
+Further DRC draws ran beside it and afterwards on 3 or 4 cores each, in the development build.
 
 The run ended with ``signoff: 28 passed, 0 failed`` after 74 min 15 s of wall time. Both levels gave
 SIGNOFF PASS with the release bars: the slice with 30 checks (r18a), the 1.3 top with 32 (r18b),
@@ -97,11 +97,13 @@ no supply wire changed). ``make reset-eco-drc-draws`` ran in the development bui
 DEF is byte-identical to this run's and whose GDS differs only in the dates in its header (KLayout's
 comparison of the two layouts finds them equal). That build's sign-off draw (r17b) and the seeds of
 ``runs/reset_eco_drc_seeds.txt``, each a ``signoff run --only drc --seed N`` with its own ``--out``
-on 4 cores, about 20 minutes each, reached 67 of the 70 changed windows and 455 of the die's 864, with seeds
-1 to 5. Windows c32 r20 (port 4's FLUSH answer decode), c20 r22 (the register block's new gates)
-and c29 r23 (the 1.2 repair buffer's net of the counters' reset) are not yet drawn. Every draw found no violation. The release
-run's own draw of 173 windows passed as well, and is not counted, since the draws check reads only
-runs of the GDS that it is given.
+on 3 or 4 cores, about 20 minutes each, reached 67 of the 70 changed windows and 592 of the die's
+864, with seeds 1 to 7, 12 and 13. Seeds 6, 7, 12 and 13 added no changed window, so the draws were
+stopped there. Every draw found no violation. Windows c32 r20 (nets of port 4's FLUSH answer
+decode), c20 r22 (nets of the register block's new gates) and c29 r23 (a stretch of the net of a
+1.2 repair buffer on the counters' reset) are unchecked. The release run's own draw of 173 windows
+passed as well, and is not counted, since the draws check reads only runs of the GDS that it is
+given.
 
 .. table:: The 1.3 top against the 1.2 top
 

@@ -114,14 +114,16 @@ What is not judged, or only estimated:
 
 * The way and payload macros have typical timing views only, read at every corner with a 10%
   derate, so paths through them are estimates.
-* DRC runs on the windows that the sign-off command draws. On the 1.3 top the windows in which
-  either ECO changed anything since the 1.1 top are listed by `make reset-eco-drc-windows` (70 of
-  864), and `make reset-eco-drc-draws` reports which of them the sign-off's draws and the further
-  seeds of `runs/reset_eco_drc_seeds.txt` reached 67 of the 70, with no violation (r17b and seeds 1 to 5, r18). Windows c32 r20, c20 r22
-  and c29 r23 are not yet drawn, and `make reset-eco-drc-draws` fails until seeds reach them. The 1.2 top's own record is in
-  `runs/r16_release.rst`. On the 1.1 layouts the release run and two more draws on each level covered
-  306 of the top's 864 windows and 56 of the slice's 144 (r14b, r12e). The other windows are
-  unchecked.
+* DRC runs on the windows that the sign-off command draws. On the 1.3 top, `make
+  reset-eco-drc-windows` lists the windows in which either ECO changed anything since the 1.1 top,
+  70 of 864. The sign-off's draw and nine further seeds of `runs/reset_eco_drc_seeds.txt` reached 67
+  of them, and 592 of the die's 864 windows, with no violation (r17b, r18). Windows c32 r20 and c20
+  r22, which hold nets of port 4's FLUSH answer decode and of the register block's new gates, and
+  c29 r23, which holds a stretch of a 1.2 repair buffer's net, are unchecked, and `make
+  reset-eco-drc-draws` fails until seeds reach them. The 1.2 top's own record is in
+  `runs/r16_release.rst`. On the 1.1 layouts the release run and two more draws on each level
+  covered 306 of the top's 864 windows and 56 of the slice's 144 (r14b, r12e). The other windows
+  are unchecked.
 * The top's worst setup path, since release 1.2, runs from the counters' hold register to bit 31 of
   COUNT_BACK_INVALIDATIONS, at +39.2 ps at SS (+28.5 ps flat), against +87.4 ps for the 1.1 worst
   path, which keeps its gates. The register's leaf clocks it about 50 ps after the counters' leaves.
