@@ -294,10 +294,11 @@ at least 8 ring cycles with both clocks running, because only power-on clears
 the peer credit counts. The peers are reset with the agent, and a peer drops
 every snoop that it took before power-on and sends no credit or response for it.
 Pins that are never low together are never taken as power-on, and pins low
-together for 4 core cycles or more always are, so the two resets must not
-overlap unless the peers are reset with them. The effects of each reset and the
-window in which the ports stop are given in the Snoop-filter agent interface,
-section Resets.
+together for 4 core cycles or more always are, so two resets must either not
+overlap, or overlap for at least 4 core cycles with the peers reset with them. A
+shorter overlap is allowed only while every peer has answered every snoop and
+returned every credit. The effects of each reset and the window in which the
+ports stop are given in the Snoop-filter agent interface, section Resets.
 
 At power-up the outputs hold arbitrary values until the resets act. Counting the
 first edge of each clock at which its pin is sampled low as edge 1,
@@ -368,9 +369,10 @@ logic must provide are these:
   holds a FLUSH. Completions and snoops travel on different paths, and without
   this rule a GPU could answer an invalidation before it has the line.
 * FLUSH after a core reset. After a core reset every peer port sends one
-  FLUSH, unless its FLUSH of an earlier reset is still unanswered. The GPU answers the snoops that it holds without data, gives up every
-  request that the agent took before the reset, drops every line homed at the
-  agent's memory port (writing back modified lines), and then answers the
+  FLUSH, unless the peer has sampled the FLUSH of an earlier reset and not yet
+  answered it. The GPU answers the snoops that it holds without data, gives up
+  every request that the agent took before the reset, drops every line homed at
+  the agent's memory port (writing back modified lines), and then answers the
   FLUSH. Ingress opens only once every peer has answered.
 * The fabric never makes ``cplC_ready`` depend on a snoop's response, and during
   power-on no peer sends a credit or a response.

@@ -113,12 +113,12 @@ Snoop
    =========  ===============  =====================================================
 
 A FORWARD asks the peer to send its copy of the line to the requester and keep a
-shared copy. An INVALIDATE asks it to drop the line. A BACK_INVALIDATE asks it to
-drop every line in the mask. A FLUSH asks the GPU to clear its state with this
-agent, because a core reset has cleared the filter. After a core reset the agent
-sends one FLUSH to every peer that has answered its earlier FLUSH (section
-Resets), and what the GPU does on it is given in section Requirements on the
-fabric and the peers.
+shared copy. An INVALIDATE asks it to drop the line. A BACK_INVALIDATE asks it
+to drop every line in the mask. A FLUSH asks the GPU to clear its state with
+this agent, because a core reset has cleared the filter. After a core reset the
+agent sends one FLUSH to every peer, except one that has sampled an earlier
+FLUSH and not yet answered it (section Resets), and what the GPU does on it is
+given in section Requirements on the fabric and the peers.
 
 Response
 --------
@@ -668,15 +668,15 @@ The reset clears the filter, the pending table, every queue, the registers
 does not clear the credit counts or the outstanding-snoop counts. These are
 cleared only when both resets are low together.
 
-After the reset ends, every peer port sends one FLUSH, unless the FLUSH of an
-earlier reset is still unanswered (see below). It is the first snoop
-that the port sends after the reset, and it goes out as soon as the port holds
-a credit, normally in the first cycle after the reset ends, so that the peer
-samples it at the next edge. A port without a credit sends it so that the peer
-samples it at most 3 edges after the edge that samples the returning credit
-pulse. The FLUSH takes a credit and counts as an outstanding snoop like any
-other, and its response is counted and dropped.
-Meanwhile each slice sweeps all 256 sets of all ways, which takes 256 cycles.
+After the reset ends, every peer port sends one FLUSH, unless the peer has
+sampled the FLUSH of an earlier reset and not yet answered it (see below). It is
+the first snoop that the port sends after the reset, and it goes out as soon as
+the port holds a credit, normally in the first cycle after the reset ends, so
+that the peer samples it at the next edge. A port without a credit sends it so
+that the peer samples it at most 3 edges after the edge that samples the
+returning credit pulse. The FLUSH takes a credit and counts as an outstanding
+snoop like any other, and its response is counted and dropped. Meanwhile each
+slice sweeps all 256 sets of all ways, which takes 256 cycles.
 
 ``reqC_ready`` rises once every slice has finished its sweep, every peer port has
 sent its FLUSH, every peer has answered every snoop sent to it (those from before
@@ -689,14 +689,14 @@ the credits were kept. Register accesses whose request is sampled at or after
 the first ring cycle that starts after the core reset ends are performed
 normally, including during the sweep.
 
-Core resets may follow each other in any number while a peer has not answered.
-A port whose FLUSH is still unanswered when a further core reset ends sends no
-new FLUSH, because no request has been taken since and that FLUSH still covers
-everything, and it counts as having sent its FLUSH. The FLUSH counts as answered
-once the peer's response with entry 31 has been sampled at least 3 edges before
-the reset ends. A peer therefore never owes a port more than 25 responses, 24
-snoops from the table and one FLUSH, and ``reqC_ready`` stays low until it has
-sent them all.
+Core resets may follow each other in any number while a peer has not answered. A
+port whose peer has sampled its FLUSH and not yet answered it when a further
+core reset ends sends no new FLUSH, because no request has been taken since and
+that FLUSH still covers everything, and it counts as having sent its FLUSH. The
+FLUSH counts as answered once the peer's response with entry 31 has been sampled
+at least 3 edges before the reset ends. A peer therefore never owes a port more
+than 25 responses, 24 snoops from the table and one FLUSH, and ``reqC_ready``
+stays low until it has sent them all.
 
 For example, GPU 1's RDS of an untracked line X misses and completes from its
 result, but ``cpl0_ready`` is low, so the completion waits in channel 0's queue.
@@ -756,12 +756,13 @@ peers are reset with the agent, and a peer drops every snoop that it took before
 power-on and sends no credit or response for it.
 
 Pins that are never low together never give power-on, since the two
-synchronizers can make them look so for one cycle at most. Pins low together
-for at least 4 core cycles (5 ns) always give power-on, so the 8 ring cycles
-leave a wide margin. A shorter overlap gives either power-on or a core reset and
-a ring reset alone. In every case CONTROL reads 1 afterwards and no register
-access is performed that was not requested, and the peer counts are cleared
-only with power-on.
+synchronizers can make them look so for one cycle at most. Pins low together for
+at least 4 core cycles (5 ns) always give power-on, so the 8 ring cycles leave a
+wide margin. A shorter overlap gives either power-on or a core reset and a ring
+reset alone, so it must come only while every peer has answered every snoop and
+returned every credit. In every case CONTROL reads 1 afterwards and no register
+access is performed that was not requested, and the peer counts are cleared only
+with power-on.
 
 At power-up the registers start with arbitrary values, and each pin is low from
 the start. The first rising edge of a clock at which its pin is sampled low
